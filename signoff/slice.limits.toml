@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 52000                  # twice the planned 26,000 cells of one slice
+
+[limits]
+ir_drop_pct = 1.0              # the slice's share of the 3% limit; the cluster has the other 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]               # SRAM power for the analysis
+fakeram7_128x64 = 2.0
+fakeregfile_128x64 = 2.0
+fakeram7_64x256 = 4.0
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 0.8928             # 1.12 GHz
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 4.0                # scan shift at 250 MHz
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.027]
