@@ -42,10 +42,14 @@ Clocks and resets
      - in
      - APB reset, active low; synchronized in the spine
 
-While ``rst_n`` is low (and for the synchronizer's two cycles after it rises)
-``quad_ready`` is low and no ``l1_req_valid`` or ``filt_valid`` is high. After a
-core reset every slice is empty, its slot ring starts at slot 0, and a BIST run
-that was in progress is aborted. The SRAM contents are kept.
+The spine resets at the first ``clk`` edge after ``rst_n`` falls and the
+slices, behind their reset registers, two edges later. So ``l1_req_valid`` and
+``filt_valid`` are low from the first edge after ``rst_n`` falls, and
+``quad_ready`` from the third, until the reset has ended and passed the same
+registers. Data outputs (``l1_req_line``, ``l1_req_mask``, ``l1_req_slot``,
+``filt_data``) are only meaningful with their valid. After a core reset every
+slice is empty, its slot ring starts at slot 0, and a BIST run that was in
+progress is aborted. The SRAM contents are kept.
 
 While ``presetn`` is low the core domain keeps running on its last
 configuration, and a load already handed to the core domain is completed there.
@@ -350,7 +354,9 @@ state). Accesses that need the core domain wait, as given below.
      - RW
      - staged load data; ``LOAD_DATAk`` is bits ``[32k +: 32]``
 
-Write-only registers read as zero. Macro numbers ``m``: 0 rate map of eye 0,
+Write-only registers read as zero. A write to ``BIST_CTRL`` with ``start``
+clear completes at once and does nothing. In the first ``pclk`` cycles after
+``presetn`` rises an access can see a wait state. Macro numbers ``m``: 0 rate map of eye 0,
 1 rate map of eye 1, 2 descriptor table, 3 and 4 latency FIFO banks 0 and 1.
 Load targets ``t``: 0 map of eye 0, 1 map of eye 1, 2 descriptor table.
 
@@ -383,7 +389,7 @@ slot 0 with an empty FIFO, and the tables must be loaded again. From the
   while ``bist_busy`` is set;
 * ``LOAD_CMD`` with an empty mask, target 3, or a descriptor address above 63;
 * a write to ``ID``, ``STATUS`` or ``BIST_FAIL``, and any access to an address
-  not in the table.
+  not in the table or not a multiple of 4.
 
 **Core reset seen from APB.** A core reset sets a flag in the core domain that
 stays set until the APB side has acknowledged it, however short the reset.
@@ -391,12 +397,16 @@ stays set until the APB side has acknowledged it, however short the reset.
 ``LOAD_CMD`` or ``BIST_CTRL`` access completes with ``apb_pslverr``, a BIST
 run in progress ends with ``bist_aborted`` set and ``bist_busy`` clear, and
 ``tables_valid`` is kept. A load cut by the reset may have written some of its
-slices. After each reset a side acts on the other's request only once it has
+slices. Every core reset, the one at power-up included, leaves
+``STATUS.core_reset`` set for a few ``pclk`` cycles until the handshake
+completes, so software polls it low before a load or a BIST start. After each reset a side acts on the other's request only once it has
 seen that request low, so a reset of one side never starts a load or a run.
 
 **APB reset alone.** ``presetn`` clears every APB register (``tables_valid``
 and the BIST flags included) and drops a waiting access. The core domain
-finishes a load or a BIST run that it had taken.
+finishes a load or a BIST run that it had taken, and a ``LOAD_CMD`` or
+``BIST_CTRL`` start made meanwhile waits until it has. The APB master is
+expected to be reset with ``presetn``.
 
 Scan and test
 -------------
