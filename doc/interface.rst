@@ -459,7 +459,7 @@ spine end is registered in the spine. The links use credits.
      - one pulse per entry taken at ``filt_``; returns a credit (6) and frees the entry's slots
    * - ``load_valid``, ``load_target[1:0]``, ``load_addr[6:0]``, ``load_beat[1:0]``, ``load_data[63:0]``
      - in
-     - one beat; a map word is one beat (``load_beat`` 0), a descriptor four beats 0 to 3 in consecutive cycles
+     - one beat; a map word is one beat (``load_beat`` 0), a descriptor four beats 0 to 3 in consecutive cycles, beat ``b`` carrying bits ``[64b +: 64]``
    * - ``load_done``
      - out
      - one pulse when the word has been written; the spine sends the next word only after it
