@@ -23,24 +23,25 @@ module l1_crossbar
 );
 
   localparam int PORTS = SLICES * REQ_PORTS;
-  localparam int ENTRY_BITS = BANKS + LINE_BITS + SLOT_BITS;
+  localparam int ENTRY_BITS = LINE_BITS + SLOT_BITS;
   localparam int BANK_BITS = 3;  // bank = line[2:0]
   localparam int REQUEST_BITS = LINE_BITS + SLICES + SLICES * SLOT_BITS;
 
   logic [PORTS-1:0]                              head_valid;
   logic [PORTS-1:0][LINE_BITS-1:0]               head_line;
   logic [PORTS-1:0][SLOT_BITS-1:0]               head_slot;
-  logic [PORTS-1:0][BANKS-1:0]                   head_bank;
+  logic [PORTS-1:0][BANKS-1:0]                   request;  // head valid, one bit per bank
   logic [PORTS-1:0]                              queue_empty;
   logic [PORTS-1:0]                              pop;
 
   logic [PORTS-1:0][PORTS-1:0]                   same_line;
-  logic [BANKS-1:0][PORTS-1:0]                   candidate;
+  logic [SLICES-1:0]                             same_bank;  // both heads of a slice on one bank
   logic [BANKS-1:0][PORTS-1:0][PORTS-1:0]        ahead;  // [b][i][j]: port j is served before port i
   logic [BANKS-1:0][PORTS-1:0]                   winner;
   logic [BANKS-1:0][PORTS-1:0]                   match;
-  logic [BANKS-1:0][PORTS-1:0]                   joined;
   logic [BANKS-1:0][PORTS-1:0]                   taken;
+  logic [PORTS-1:0]                              won;
+  logic [PORTS-1:0]                              joined;
 
   logic [BANKS-1:0]                              push_valid;
   logic [BANKS-1:0][LINE_BITS-1:0]               push_line;
@@ -49,6 +50,8 @@ module l1_crossbar
   logic [BANKS-1:0]                              skid_valid;
   logic [BANKS-1:0]                              bank_open;
   logic [BANKS-1:0]                              out_valid;
+  logic                                          links_quiet;
+  logic                                          queues_quiet;
 
   function automatic logic [PORTS-1:0] ports_above(input logic [PORTS-1:0] ports);
     logic [PORTS-1:0] above;
@@ -60,17 +63,12 @@ module l1_crossbar
   endfunction
 
   // REQUEST QUEUES
-  // The bank is decoded at the link and stored with the entry, to keep the decode out of
-  // the arbitration cycle.
   for (genvar i = 0; i < PORTS; i++) begin : g_port
     logic [ENTRY_BITS-1:0] head_entry;
-    logic [BANKS-1:0]      in_bank;
-
-    always_comb begin
-      for (int b = 0; b < BANKS; b++) begin
-        in_bank[b] = req_line[LINE_BITS*i +: BANK_BITS] == BANK_BITS'(b);
-      end
-    end
+    logic                  next_valid;
+    logic [ENTRY_BITS-1:0] next_entry;
+    logic [BANKS-1:0]      next_request;
+    logic [BANKS-1:0]      request_on_hold;
 
     link_queue #(
       .WIDTH(ENTRY_BITS)
@@ -79,16 +77,37 @@ module l1_crossbar
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .in_valid  (req_valid[i]),
-      .in_data   ({in_bank, req_slot[SLOT_BITS*i +: SLOT_BITS], req_line[LINE_BITS*i +: LINE_BITS]}),
+      .in_data   ({req_slot[SLOT_BITS*i +: SLOT_BITS], req_line[LINE_BITS*i +: LINE_BITS]}),
       .pop       (pop[i]),
       .head_valid(head_valid[i]),
       .head_data (head_entry),
+      .next_valid(next_valid),
+      .next_data (next_entry),
       .empty     (queue_empty[i])
     );
 
     assign head_line[i] = head_entry[LINE_BITS-1:0];
     assign head_slot[i] = head_entry[LINE_BITS +: SLOT_BITS];
-    assign head_bank[i] = head_entry[LINE_BITS+SLOT_BITS +: BANKS];
+
+    // HEAD REQUEST BY BANK
+    // The head valid is kept once more as one bit per bank, loaded together with the head
+    // register, so the arbiters see neither the bank decode nor the fanout of one valid flop.
+    // Like the queue, it selects on pop last.
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        next_request[b] = next_valid && next_entry[BANK_BITS-1:0] == BANK_BITS'(b);
+      end
+    end
+
+    assign request_on_hold = head_valid[i] ? request[i] : next_request;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request[i] <= '0;
+      end else begin
+        request[i] <= pop[i] ? next_request : request_on_hold;
+      end
+    end
   end
 
   // SAME LINE ACROSS SLICES
@@ -102,13 +121,18 @@ module l1_crossbar
     end
   end
 
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_bank
+    assign same_bank[s] = (request[REQ_PORTS*s] & request[REQ_PORTS*s+1]) != '0;
+  end
+
   // ROUND ROBIN AND MERGE PER BANK
   // The order between every two ports is decoded from the priority register ahead of the
-  // requests, so a winner is one AND-OR level after its candidates. A head joins the winner
+  // requests, so a winner is one AND-OR level after its requests. A head joins the winner
   // only from another slice, and only the first port of a slice joins, because a merged
   // request carries one slot per slice.
   for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
     logic [PORTS-1:0]            priority_mask;  // ports after the last winner
+    logic [PORTS-1:0]            bank_request;
     logic [LINE_BITS-1:0]        line_select;
     logic [SLICES*SLOT_BITS-1:0] slot_select;
 
@@ -123,21 +147,21 @@ module l1_crossbar
         end
       end
 
-      assign candidate[b][i] = head_valid[i] && head_bank[i][b] && bank_open[b];
-      assign winner[b][i] = candidate[b][i] && (candidate[b] & ahead[b][i]) == '0;
-      assign match[b][i] = head_valid[i] && (winner[b] & same_line[i]) != '0;
+      assign bank_request[i] = request[i][b];
+      assign winner[b][i] = bank_open[b] && bank_request[i] && (bank_request & ahead[b][i]) == '0;
+      assign match[b][i] = bank_request[i] && (winner[b] & same_line[i]) != '0;
     end
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      assign joined[b][REQ_PORTS*s] = match[b][REQ_PORTS*s];
-      assign joined[b][REQ_PORTS*s+1] = match[b][REQ_PORTS*s+1] && !match[b][REQ_PORTS*s];
+      assign taken[b][REQ_PORTS*s] = winner[b][REQ_PORTS*s] || match[b][REQ_PORTS*s];
+      assign taken[b][REQ_PORTS*s+1] = winner[b][REQ_PORTS*s+1] || (match[b][REQ_PORTS*s+1] && !match[b][REQ_PORTS*s]);
       assign push_mask[b][s] = taken[b][REQ_PORTS*s] || taken[b][REQ_PORTS*s+1];
       assign slot_select[SLOT_BITS*s +: SLOT_BITS] = (head_slot[REQ_PORTS*s] & {SLOT_BITS{taken[b][REQ_PORTS*s]}})
                                                    | (head_slot[REQ_PORTS*s+1] & {SLOT_BITS{taken[b][REQ_PORTS*s+1]}});
     end
 
-    assign taken[b] = winner[b] | joined[b];
-    assign push_valid[b] = winner[b] != '0;
+    // A bank with any request always has a winner, so push_valid does not wait for it.
+    assign push_valid[b] = bank_open[b] && bank_request != '0;
 
     always_comb begin
       line_select = '0;
@@ -158,12 +182,29 @@ module l1_crossbar
     end
   end
 
+  // POP
+  // Pop repeats taken per port, so that it does not wait for an OR across the banks. A head
+  // with the line of a winner is on that winner's bank, so it is matched against the winners
+  // of all banks at once.
   always_comb begin
-    pop = '0;
+    won = '0;
     for (int b = 0; b < BANKS; b++) begin
-      pop = pop | taken[b];
+      won = won | winner[b];
     end
   end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_join
+    logic [REQ_PORTS-1:0] hit;
+
+    for (genvar p = 0; p < REQ_PORTS; p++) begin : g_port
+      assign hit[p] = head_valid[REQ_PORTS*s+p] && (won & same_line[REQ_PORTS*s+p]) != '0;
+    end
+
+    assign joined[REQ_PORTS*s] = hit[0];
+    assign joined[REQ_PORTS*s+1] = hit[1] && !(hit[0] && same_bank[s]);
+  end
+
+  assign pop = won | joined;
 
   // CREDITS
   always_ff @(posedge clk) begin
@@ -244,12 +285,17 @@ module l1_crossbar
   end
 
   // IDLE FOR BIST
+  // The link valids arrive late in the cycle, so they are reduced into a register of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle <= 1'b0;
+      links_quiet <= 1'b0;
+      queues_quiet <= 1'b0;
     end else begin
-      idle <= queue_empty == '1 && req_valid == '0 && out_valid == '0 && skid_valid == '0;
+      links_quiet <= req_valid == '0;
+      queues_quiet <= queue_empty == '1 && out_valid == '0 && skid_valid == '0;
     end
   end
+
+  assign idle = links_quiet && queues_quiet;
 
 endmodule

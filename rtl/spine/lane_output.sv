@@ -36,6 +36,8 @@ module lane_output
       .pop       (transfer[s]),
       .head_valid(filt_valid[s]),
       .head_data (filt_data[LANE_DATA_BITS*s +: LANE_DATA_BITS]),
+      .next_valid(),
+      .next_data (),
       .empty     (queue_empty[s])
     );
   end

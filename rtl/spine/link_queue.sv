@@ -16,6 +16,8 @@ module link_queue
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             next_valid,  // the entry that moves up to the head next
+  output logic [WIDTH-1:0] next_data,
   output logic             empty
 );
 
@@ -26,13 +28,32 @@ module link_queue
   logic [STORE_DEPTH-1:0]            store_fill;  // thermometer count of stored entries
   logic [STORE_DEPTH-1:0][WIDTH-1:0] store_read;
   logic [WIDTH-1:0]                  store_head;
-  logic                              refill;
+  logic                              take_on_pop;
+  logic                              take_on_hold;
   logic                              take;
+  logic [STORE_DEPTH-1:0]            read_on_pop;
+  logic [STORE_DEPTH-1:0]            read_on_hold;
+  logic [STORE_DEPTH-1:0]            fill_on_pop;
+  logic [STORE_DEPTH-1:0]            fill_on_hold;
   logic                              head_clk;
 
-  assign refill = !head_valid || pop;
-  assign take = refill && store_fill[0];
+  function automatic logic [STORE_DEPTH-1:0] rotate(input logic [STORE_DEPTH-1:0] select);
+    return {select[STORE_DEPTH-2:0], select[STORE_DEPTH-1]};
+  endfunction
+
+  function automatic logic [STORE_DEPTH-1:0] fill_after(input logic [STORE_DEPTH-1:0] fill, input logic push,
+                                                        input logic drain);
+    if (push && !drain) begin
+      return {fill[STORE_DEPTH-2:0], 1'b1};
+    end else if (drain && !push) begin
+      return {1'b0, fill[STORE_DEPTH-1:1]};
+    end
+    return fill;
+  endfunction
+
   assign empty = !head_valid && !store_fill[0];
+  assign next_valid = store_fill[0];
+  assign next_data = store_head;
 
   // STORE ENTRIES
   for (genvar k = 0; k < STORE_DEPTH; k++) begin : g_entry
@@ -60,6 +81,18 @@ module link_queue
     end
   end
 
+  // NEXT STATE FOR EITHER POP
+  // pop is the last signal to settle in the crossbar cycle, so every state update is formed
+  // for both of its values ahead of it and pop only selects.
+  assign take_on_pop = store_fill[0];
+  assign take_on_hold = store_fill[0] && !head_valid;
+  assign take = pop ? take_on_pop : take_on_hold;
+
+  assign read_on_pop = take_on_pop ? rotate(read_select) : read_select;
+  assign read_on_hold = take_on_hold ? rotate(read_select) : read_select;
+  assign fill_on_pop = fill_after(store_fill, in_valid, take_on_pop);
+  assign fill_on_hold = fill_after(store_fill, in_valid, take_on_hold);
+
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,16 +101,10 @@ module link_queue
       store_fill <= '0;
     end else begin
       if (in_valid) begin
-        write_select <= {write_select[STORE_DEPTH-2:0], write_select[STORE_DEPTH-1]};
+        write_select <= rotate(write_select);
       end
-      if (take) begin
-        read_select <= {read_select[STORE_DEPTH-2:0], read_select[STORE_DEPTH-1]};
-      end
-      if (in_valid && !take) begin
-        store_fill <= {store_fill[STORE_DEPTH-2:0], 1'b1};
-      end else if (take && !in_valid) begin
-        store_fill <= {1'b0, store_fill[STORE_DEPTH-1:1]};
-      end
+      read_select <= pop ? read_on_pop : read_on_hold;
+      store_fill <= pop ? fill_on_pop : fill_on_hold;
     end
   end
 
@@ -96,8 +123,8 @@ module link_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (refill) begin
-      head_valid <= store_fill[0];
+    end else begin
+      head_valid <= pop ? store_fill[0] : head_valid || store_fill[0];
     end
   end
 
