@@ -252,7 +252,10 @@ slice leaves on ``filt_`` in the order its quads were accepted.
 when every line that the entry names has been returned to it by L1, and it
 reads those lines at that transfer. A slot is reused only after the entry that
 frees it has been taken, so the lines that an entry names are always the ones
-requested with those slots. The testbench's filter model holds this rule and
+requested with those slots. When it takes an entry, the filter unit forgets
+the lines of the slots that the entry frees (``slot_base`` to
+``slot_base + free_count - 1``), so "returned" means returned since the slot
+was last freed. L1 returns a granted line once for each slice in its mask. The testbench's filter model holds this rule and
 checks it with an assertion.
 
 L1 requests (``l1_``)
@@ -286,8 +289,10 @@ one slot per slice (zero where the mask bit is clear).
 
 Every request ``(line, slot)`` of slice ``s`` appears exactly once at bank
 ``line[2:0]`` with mask bit ``s`` set and slot ``s`` equal to ``slot``.
-Requests of different slices for the same line are merged when they meet at
-the bank's arbiter. Two requests of one slice are never merged, even for the
+Requests of different slices for the same line are merged when their port
+queue heads meet at the bank's arbiter. A request already in the bank's output
+register takes no joiners. When both heads of one slice hold the winning line,
+exactly one of them joins, and which one is free. Two requests of one slice are never merged, even for the
 same line: each takes its own bank cycle. The order of requests, within a
 slice and across slices and banks, is free.
 
