@@ -2,7 +2,7 @@ include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
 [files]
-synth = "build/flow/slice/results/asap7/slice/base/1_synth.v"
+synth = "build/flow/slice/results/asap7/slice/base/1_2_yosys.v"
 odb = "build/flow/slice/results/asap7/slice/base/6_final.odb"
 gds = "build/flow/slice/results/asap7/slice/base/6_final.gds"
 

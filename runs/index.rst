@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in ps against the
+892.8 ps clock, hold at FF. Records of the runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,542
+     - ``r01_first_synthesis.rst``

@@ -1,0 +1,25 @@
+module gated_chain (clk, rst_n, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input test_mode;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+ input data_in;
+ output data_out;
+ wire q0, q1, q2, q3, q4, d1, d2, hold0, enable, gclk, clknet;
+ BUFx4_ASAP7_75t_R clkbuf_0 (.A(clk), .Y(clknet));
+ SDFHx1_ASAP7_75t_R \stage_reg[0]  (.CLK(clknet), .D(data_in), .QN(q0), .SE(scan_en), .SI(scan_in[0]));
+ NAND2xp5_ASAP7_75t_R g1 (.A(q0), .B(rst_n), .Y(d1));
+ SDFHx1_ASAP7_75t_R \stage_reg[1]  (.CLK(clknet), .D(d1), .QN(q1), .SE(scan_en), .SI(q0));
+ HB1xp67_ASAP7_75t_R hold_0 (.A(q1), .Y(hold0));
+ SDFHx1_ASAP7_75t_R \stage_reg[2]  (.CLK(clknet), .D(q1), .QN(q2), .SE(scan_en), .SI(hold0));
+ assign scan_out[0] = q2;
+ assign data_out = q4;
+ AND2x2_ASAP7_75t_R g2 (.A(q2), .B(data_in), .Y(enable));
+ ICGx1_ASAP7_75t_R gate_0 (.CLK(clknet), .ENA(enable), .SE(1'b0), .GCLK(gclk));
+ SDFHx1_ASAP7_75t_R \queue_reg[0]  (.CLK(gclk), .D(q2), .QN(q3), .SE(scan_en), .SI(scan_in[1]));
+ XOR2xp5_ASAP7_75t_R g3 (.A(q3), .B(q0), .Y(d2));
+ SDFHx1_ASAP7_75t_R \queue_reg[1]  (.CLK(gclk), .D(d2), .QN(q4), .SE(scan_en), .SI(q3));
+ BUFx2_ASAP7_75t_R out_1 (.A(q4), .Y(scan_out[1]));
+endmodule
