@@ -65,25 +65,29 @@ module line_merge
   endfunction
 
   // S10 REGISTERS
-  logic                                   s10_valid;
-  logic                                   s10_view;
-  logic [4:0]                             s10_count;
-  logic [CORNERS-1:0]                     s10_first;
-  logic [CORNERS-1:0][LINE_BITS-1:0]      s10_lines;
-  logic [CORNERS-1:0][3:0]                s10_lane_slot;
-  logic [QUAD_LANES-1:0][3:0]             s10_lane_base;
-  logic [CORNERS-1:0][3:0]                s10_first_corner;
-  logic [CORNERS-1:0][PAIR_LINES-1:0]     s10_match;      // [c][j]: corner c has line j of the quad ahead
-  logic [QUAD_LANES-1:0][FIELD_BITS-1:0]  s10_fields;
-  logic                                   s10_clk;
+  logic                  s10_valid;
+  logic                  s10_view;
+  logic [4:0]            s10_count;
+  logic [CORNERS-1:0]    s10_first;
+  logic [LINE_BITS-1:0]  s10_lines [CORNERS];
+  logic [3:0]            s10_lane_slot [CORNERS];
+  logic [3:0]            s10_lane_base [QUAD_LANES];
+  logic [3:0]            s10_first_corner [CORNERS];
+  logic [PAIR_LINES-1:0] s10_match [CORNERS];          // [c][j]: corner c has line j of the quad ahead
+  logic [FIELD_BITS-1:0] s10_fields [QUAD_LANES];
+  logic                  s10_clk;
 
   // S10 REPEATED CORNERS
-  logic [CORNERS-1:0][LINE_BITS-1:0]      corner_line;
-  logic [CORNERS-1:0][CORNERS-1:0]        repeat_of;      // [c][d]: corner c has the line of earlier corner d
-  logic [CORNERS-1:0]                     first_seen;
-  logic [CORNERS-1:0][3:0]                first_corner;   // earliest corner with the same line
+  logic [LINE_BITS-1:0] corner_line [CORNERS];
+  logic [CORNERS-1:0]   repeat_of [CORNERS];      // [c][d]: corner c has the line of earlier corner d
+  logic [CORNERS-1:0]   first_seen;
+  logic [3:0]           first_corner [CORNERS];   // earliest corner with the same line
 
-  assign corner_line = s9_lines;
+  always_comb begin
+    for (int c = 0; c < CORNERS; c++) begin
+      corner_line[c] = s9_lines[LINE_BITS*c +: LINE_BITS];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CORNERS; c++) begin
@@ -107,11 +111,11 @@ module line_merge
   // S10 ORDER BY LANE
   // The order of a corner is its lane's base plus its order within the lane. The two parts meet
   // in S11, to split the count over both stages.
-  logic [CORNERS-1:0][1:0]                lane_order;     // first-seen corners before corner c in its lane
-  logic [CORNERS-1:0][3:0]                lane_slot;      // one-hot lane order of a first-seen corner
-  logic [QUAD_LANES-1:0][2:0]             lane_total;
-  logic [QUAD_LANES-1:0][3:0]             lane_base;
-  logic [4:0]                             unique_count;
+  logic [1:0] lane_order [CORNERS];      // first-seen corners before corner c in its lane
+  logic [3:0] lane_slot [CORNERS];       // one-hot lane order of a first-seen corner
+  logic [2:0] lane_total [QUAD_LANES];
+  logic [3:0] lane_base [QUAD_LANES];
+  logic [4:0] unique_count;
 
   always_comb begin
     for (int l = 0; l < QUAD_LANES; l++) begin
@@ -134,10 +138,10 @@ module line_merge
   end
 
   // S11 ORDER
-  logic [CORNERS-1:0][3:0]                order;          // first-seen corners before corner c
-  logic [QUAD_LANES-1:0][PAIR_LINES-1:0]  lane_base_hot;
-  logic [CORNERS-1:0][3:0]                corner_index;
-  logic                                   s10_small;      // at most 8 lines, so the quad may pair
+  logic [3:0]            order [CORNERS];              // first-seen corners before corner c
+  logic [PAIR_LINES-1:0] lane_base_hot [QUAD_LANES];
+  logic [3:0]            corner_index [CORNERS];
+  logic                  s10_small;                    // at most 8 lines, so the quad may pair
 
   always_comb begin
     for (int l = 0; l < QUAD_LANES; l++) begin
@@ -157,9 +161,9 @@ module line_merge
 
   // S11 UNIQUE LINES
   // Only a quad of at most 8 lines is compacted, for the pairing buffer and the pair's union.
-  logic [PAIR_LINES-1:0]                  unique_mask;
-  logic [PAIR_LINES-1:0][CORNERS-1:0]     unique_select;  // [k][c]: corner c brings unique line k
-  logic [PAIR_LINES-1:0][LINE_BITS-1:0]   unique_line;
+  logic [PAIR_LINES-1:0] unique_mask;
+  logic [CORNERS-1:0]    unique_select [PAIR_LINES];   // [k][c]: corner c brings unique line k
+  logic [LINE_BITS-1:0]  unique_line [PAIR_LINES];
 
   always_comb begin
     for (int k = 0; k < PAIR_LINES; k++) begin
@@ -178,11 +182,11 @@ module line_merge
   // S10 HIGH BITS
   // The high bits of one quad's lines are those of its level base, or one more where the offset
   // carried. Seen from corner 0, every corner has the same high bits, one more or one less.
-  logic [HIGH_BITS-1:0]                   high_base;
-  logic [HIGH_BITS-1:0]                   high_up;
-  logic [HIGH_BITS-1:0]                   high_down;
-  logic [CORNERS-1:0]                     corner_high_same;
-  logic [CORNERS-1:0]                     corner_high_up;
+  logic [HIGH_BITS-1:0] high_base;
+  logic [HIGH_BITS-1:0] high_up;
+  logic [HIGH_BITS-1:0] high_down;
+  logic [CORNERS-1:0]   corner_high_same;
+  logic [CORNERS-1:0]   corner_high_up;
 
   assign high_base = corner_line[0][LINE_BITS-1:MATCH_BITS];
   assign high_up = high_base + 1'b1;
@@ -198,10 +202,10 @@ module line_merge
   // S10 MATCH WITH THE QUAD AHEAD
   // The quad in S10 is compared here with the lines of the quad in S11, which is the pairing buffer's
   // content when this quad reaches S11. The S11 decision then starts from registered matches.
-  logic [PAIR_LINES-1:0]                  ahead_high_same;
-  logic [PAIR_LINES-1:0]                  ahead_high_up;
-  logic [PAIR_LINES-1:0]                  ahead_high_down;
-  logic [CORNERS-1:0][PAIR_LINES-1:0]     ahead_match;
+  logic [PAIR_LINES-1:0] ahead_high_same;
+  logic [PAIR_LINES-1:0] ahead_high_up;
+  logic [PAIR_LINES-1:0] ahead_high_down;
+  logic [PAIR_LINES-1:0] ahead_match [CORNERS];
 
   always_comb begin
     for (int j = 0; j < PAIR_LINES; j++) begin
@@ -244,42 +248,46 @@ module line_merge
     s10_view <= s9_view;
     s10_count <= unique_count;
     s10_first <= first_seen;
-    s10_lines <= corner_line;
-    s10_lane_slot <= lane_slot;
-    s10_lane_base <= lane_base;
-    s10_first_corner <= first_corner;
-    s10_match <= ahead_match;
-    s10_fields <= s9_lane_fields;
+    for (int c = 0; c < CORNERS; c++) begin
+      s10_lines[c] <= corner_line[c];
+      s10_lane_slot[c] <= lane_slot[c];
+      s10_first_corner[c] <= first_corner[c];
+      s10_match[c] <= ahead_match[c];
+    end
+    for (int l = 0; l < QUAD_LANES; l++) begin
+      s10_lane_base[l] <= lane_base[l];
+      s10_fields[l] <= s9_lane_fields[FIELD_BITS*l +: FIELD_BITS];
+    end
   end
 
   // ENTRY REGISTERS
   // Each quad's lane entry waits here for one slot. The entry of a quad in the pairing buffer
   // learns its free count only when the next slot shows whether its partner came.
-  logic                                   entry_valid;
-  logic                                   entry_open;     // eye-0 quad in the pairing buffer
-  logic                                   entry_second;   // eye-1 quad of a pair
-  logic                                   entry_view;
-  logic [QUAD_LANES-1:0][FIELD_BITS-1:0]  entry_fields;
-  logic [CORNERS-1:0][3:0]                entry_index;
-  logic [SLOT_BITS-1:0]                   entry_base;
-  logic [4:0]                             entry_count;
-  logic [3:0]                             entry_pair_count;
-  logic [PAIR_LINES-1:0]                  entry_new;
-  logic [PAIR_LINES-1:0][2:0]             entry_position;
-  logic                                   entry_clk;
+  logic                  entry_valid;
+  logic                  entry_open;                    // eye-0 quad in the pairing buffer
+  logic                  entry_second;                  // eye-1 quad of a pair
+  logic                  entry_view;
+  logic [FIELD_BITS-1:0] entry_fields [QUAD_LANES];
+  logic [3:0]            entry_index [CORNERS];
+  logic [SLOT_BITS-1:0]  entry_base;
+  logic [4:0]            entry_count;
+  logic [3:0]            entry_pair_count;
+  logic [PAIR_LINES-1:0] entry_new;
+  logic [2:0]            entry_position [PAIR_LINES];
+  logic                  entry_clk;
 
   // PAIRING BUFFER
   // The buffered eye-0 lines sit in the open segment at the tail of the request queue, and its
   // lane entry in the entry registers.
-  logic                                   pair_open;
+  logic pair_open;
 
   assign pair_open = entry_valid & entry_open;
 
   // CROSS-VIEW MERGE
-  logic [CORNERS-1:0]                     corner_buffered;
-  logic [CORNERS-1:0][2:0]                corner_position;
-  logic [PAIR_LINES-1:0]                  line_new;
-  logic [PAIR_LINES-1:0][2:0]             line_position;
+  logic [CORNERS-1:0]    corner_buffered;
+  logic [2:0]            corner_position [CORNERS];
+  logic [PAIR_LINES-1:0] line_new;
+  logic [2:0]            line_position [PAIR_LINES];
 
   always_comb begin
     for (int c = 0; c < CORNERS; c++) begin
@@ -309,9 +317,17 @@ module line_merge
 
   assign segment_write = advance & s10_valid & !pairs;
   assign segment_open = opens;
-  assign segment_lines = s10_lines;
   assign segment_mask = s10_first;
-  assign segment_unique_lines = unique_line;
+
+  always_comb begin
+    for (int c = 0; c < CORNERS; c++) begin
+      segment_lines[LINE_BITS*c +: LINE_BITS] = s10_lines[c];
+    end
+    for (int k = 0; k < PAIR_LINES; k++) begin
+      segment_unique_lines[LINE_BITS*k +: LINE_BITS] = unique_line[k];
+    end
+  end
+
   assign segment_unique_mask = unique_mask;
   assign segment_close = advance & pair_open;
   assign segment_close_mask = pairs ? line_new : '0;
@@ -319,13 +335,13 @@ module line_merge
   // SLOT NUMBERS
   // The eye-1 lines of a pair are added one slot late, from the entry registers, so the merge
   // stays off the pointer's path.
-  logic [SLOT_BITS:0]                     slot_count;
-  logic                                   slot_pending;
-  logic [4:0]                             pair_issue;
-  logic [4:0]                             base_issue;
-  logic [4:0]                             alone_issue;
-  logic [SLOT_BITS-1:0]                   quad_base;
-  logic [SLOT_BITS:0]                     slot_sum;
+  logic [SLOT_BITS:0]   slot_count;
+  logic                 slot_pending;
+  logic [4:0]           pair_issue;
+  logic [4:0]           base_issue;
+  logic [4:0]           alone_issue;
+  logic [SLOT_BITS-1:0] quad_base;
+  logic [SLOT_BITS:0]   slot_sum;
 
   assign slot_pending = entry_valid & entry_second;
   assign pair_issue = pair_open ? entry_count : 5'd0;
@@ -372,22 +388,28 @@ module line_merge
 
   always_ff @(posedge entry_clk) begin
     entry_view <= s10_view;
-    entry_fields <= s10_fields;
-    entry_index <= corner_index;
+    for (int l = 0; l < QUAD_LANES; l++) begin
+      entry_fields[l] <= s10_fields[l];
+    end
+    for (int c = 0; c < CORNERS; c++) begin
+      entry_index[c] <= corner_index[c];
+    end
     entry_base <= quad_base;
     entry_count <= s10_count;
     entry_pair_count <= entry_count[3:0];
     entry_new <= line_new;
-    entry_position <= line_position;
+    for (int k = 0; k < PAIR_LINES; k++) begin
+      entry_position[k] <= line_position[k];
+    end
   end
 
   // LANE ENTRY
   // The union index of an eye-1 corner is built per corner, so the new-line bits meet one small
   // count each instead of a shared count with a wide fan-out.
-  logic [4:0]                             free_count;
-  logic [CORNERS-1:0][4:0]                new_before;     // new lines ahead of the corner's line
-  logic [CORNERS-1:0][3:0]                issue_index;
-  logic [QUAD_LANES-1:0][27:0]            lane_word;
+  logic [4:0]                 free_count;
+  logic [4:0]                 new_before [CORNERS];     // new lines ahead of the corner's line
+  logic [3:0]                 issue_index [CORNERS];
+  logic [LANE_FIELD_BITS-1:0] lane_word [QUAD_LANES];
 
   always_comb begin
     if (entry_open) begin
@@ -416,7 +438,13 @@ module line_merge
   end
 
   assign entry_write = advance & entry_valid;
-  assign entry_data = {lane_word, 2'b00, entry_view, free_count, entry_base};
+
+  always_comb begin
+    entry_data[15:0] = {2'b00, entry_view, free_count, entry_base};
+    for (int l = 0; l < QUAD_LANES; l++) begin
+      entry_data[LANE_FIELD_BASE+LANE_FIELD_BITS*l +: LANE_FIELD_BITS] = lane_word[l];
+    end
+  end
 
   // HOLD
   // One segment must stay free for the next slot, whatever it issues.
