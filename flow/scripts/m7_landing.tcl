@@ -1,0 +1,104 @@
+# M7 LANDING
+# M7 straps meet the one-track M6 straps of the spine and the slices' M6 supply pins. As on M5 to M6, pdngen
+# finds no room for the cut's enclosures on a one-track strap, so the V6 cuts are drawn here as block vias.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m9 [$tech findLayer M9]
+
+set cut_rule [odb::dbViaParams]
+$cut_rule setBottomLayer $m6
+$cut_rule setCutLayer [$tech findLayer V6]
+$cut_rule setTopLayer $m7
+$cut_rule setXCutSize 32
+$cut_rule setYCutSize 32
+$cut_rule setXBottomEnclosure 11
+$cut_rule setYBottomEnclosure 0
+$cut_rule setXTopEnclosure 0
+$cut_rule setYTopEnclosure 11
+$cut_rule setNumCutRows 1
+$cut_rule setNumCutCols 1
+set cut [odb::dbVia_create $block VIA67_STRAP]
+$cut setViaGenerateRule [$tech findViaGenerateRule M7_M6]
+$cut setViaParams $cut_rule
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+
+    # M6 shapes of this rail: the spine's straps and every slice pin, placed R0 or MY
+    set m6_shapes {}
+    set m7_straps {}
+    foreach shape [$wire getWires] {
+        if {[$shape isVia]} {
+            continue
+        }
+        if {[$shape getTechLayer] eq $m6} {
+            lappend m6_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } elseif {[$shape getTechLayer] eq $m7} {
+            lappend m7_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master findMTerm $net_name] eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach pin [[$master findMTerm $net_name] getMPins] {
+            foreach shape [$pin getGeometry] {
+                if {[$shape getTechLayer] ne $m6} {
+                    continue
+                }
+                switch [$inst getOrient] {
+                    R0 {
+                        set x0 [expr {[$box xMin] + [$shape xMin]}]
+                        set x1 [expr {[$box xMin] + [$shape xMax]}]
+                    }
+                    MY {
+                        set x0 [expr {[$box xMax] - [$shape xMax]}]
+                        set x1 [expr {[$box xMax] - [$shape xMin]}]
+                    }
+                    default {
+                        utl::error FLW 970 "[$inst getName] is neither R0 nor MY."
+                    }
+                }
+                lappend m6_shapes [list $x0 [expr {[$box yMin] + [$shape yMin]}] $x1 [expr {[$box yMin] + [$shape yMax]}]]
+            }
+        }
+    }
+
+    set cuts 0
+    foreach strap $m7_straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        set x [expr {($sx0 + $sx1) / 2}]
+        foreach shape $m6_shapes {
+            lassign $shape x0 y0 x1 y1
+            set y [expr {($y0 + $y1) / 2}]
+            if {$x - 27 >= $x0 && $x + 27 <= $x1 && $y - 27 >= $sy0 && $y + 27 <= $sy1} {
+                odb::dbSBox_create $wire $cut $x $y STRIPE
+                incr cuts
+            }
+        }
+    }
+    utl::info FLW 971 "$net_name: [llength $m7_straps] M7 straps, [llength $m6_shapes] M6 shapes, $cuts cuts."
+}
+
+# BUMP PINS
+# The supply enters at the bump model: one M9 pin a pad, on the strap below it.
+set bump_file [open $::env(TFE_ROOT)/flow/cluster/bumps.txt]
+set half_pad [ord::microns_to_dbu 8.0]
+foreach line [split [read $bump_file] "\n"] {
+    if {[lindex $line 0] ni {VDD VSS}} {
+        continue
+    }
+    lassign $line net_name x y
+    set bterm [$block findBTerm $net_name]
+    set pin [odb::dbBPin_create $bterm]
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    odb::dbBox_create $pin $m9 [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]
+    $pin setPlacementStatus FIRM
+}
+close $bump_file

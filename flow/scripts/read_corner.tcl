@@ -1,0 +1,11 @@
+# One corner's Liberty for a session of its own: TFE_CORNER is slow (SS) or fast (FF).
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner_tag [expr {$::env(TFE_CORNER) eq "slow" ? "SS" : "FF"}]
+foreach threshold {LVT RVT SLVT} {
+    foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_${threshold}_${corner_tag}_nldm_2[12]*.lib*]] {
+        read_liberty $library
+    }
+}
+foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
+    read_liberty $lib_dir/$macro.lib
+}

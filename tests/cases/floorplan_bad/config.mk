@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M7
+export TFE_SCAN_CHAINS = 2
