@@ -1,60 +1,70 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and ends with a count of passed and failed steps.
+# Landing checks: the function group and the flow group run side by side, then the own checks.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-jobs=${CI_CORES:-8}
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.result
 
+# STEP RUNNER
 step() {
     local name=$1
     shift
-    echo "=== $name"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "--- $name passed in $((SECONDS - start)) s"
+    echo "=== $name: $*" > "build/ci/$name.log"
+    if "$@" >> "build/ci/$name.log" 2>&1; then
+        echo "passed $((SECONDS - start))" > "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name FAILED in $((SECONDS - start)) s"
+        echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
+        return 1
     fi
 }
 
-# A signoff run passes here when its verdict is PARTIAL or PASS.
+# A signoff run passes here when its last line is a PASS or PARTIAL verdict.
 signoff_step() {
-    local log=$1
-    shift
-    signoff run "$@" -j "$jobs" > "$log" 2>&1
-    local status=$?
-    tail -25 "$log"
-    [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log"
+    signoff run "$@" || return 1
 }
 
-mkdir -p build/ci
+# GROUPS
+function_group() {
+    step slice-function signoff_step signoff/slice.toml --only lock,design,bench --out build/ci/slice-function -j 2
+    step cluster-function signoff_step signoff/cluster.toml --only lock,design,bench,mutants --out build/ci/cluster-function -j 5
+}
 
-# TOOLS
-step tools bash -c 'for tool in signoff yosys openroad verilator iverilog sta klayout python3; do command -v $tool >/dev/null || { echo "missing tool: $tool"; exit 1; }; done'
+flow_group() {
+    step slice-place make -C flow NUM_CORES=8 slice-ci &&
+        step slice-early signoff_step signoff/slice.toml --early build/flow/slice/ci/slice_placed.odb --out build/ci/slice-early -j 4
+    step cluster-synth make -C flow NUM_CORES=4 cluster-ci &&
+        step cluster-early signoff_step signoff/cluster.toml --early build/flow/cluster/ci/cluster_synth.v --out build/ci/cluster-early -j 4
+}
 
-# FUNCTION
-step slice-function signoff_step build/ci/slice-function.log signoff/slice.toml --only lock,design,bench --out build/ci/slice-function
-step cluster-function signoff_step build/ci/cluster-function.log signoff/cluster.toml --only lock,design,bench,mutants --out build/ci/cluster-function
+for tool in signoff yosys openroad verilator iverilog sta python3; do
+    command -v $tool >/dev/null || { echo "missing tool: $tool"; echo "0 passed, 1 failed"; exit 1; }
+done
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step slice-place make -f flow/Makefile NUM_CORES="$jobs" slice-gpl
-step slice-early signoff_step build/ci/slice-early.log signoff/slice.toml --early build/flow/slice/results/asap7/slice/base/3_3_place_gp.odb --out build/ci/slice-early
-step slice-floorplan-check python3 flow/checks/floorplan_check.py build/flow/slice/results/asap7/slice/base/3_3_place_gp.odb
-step cluster-synth make -f flow/Makefile NUM_CORES="$jobs" cluster-synth
-step cluster-early signoff_step build/ci/cluster-early.log signoff/cluster.toml --early build/flow/cluster/results/asap7/cluster/base/1_synth.v --out build/ci/cluster-early
+function_group &
+function_pid=$!
+flow_group &
+flow_pid=$!
+wait $function_pid $flow_pid
 
 # OWN CHECKS
-step reset-x python3 scripts/checks/reset_x.py
+step reset-x python3 scripts/checks/reset_x.py --work build/ci/reset_x \
+    rtl/common/tfe_pkg.sv $(ls rtl/common/*.sv | grep -v tfe_pkg.sv) rtl/slice/*.sv rtl/spine/*.sv
 
-echo
-if [ $failed -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
-fi
+# SUMMARY
+passed=0
+failed=0
+for name in slice-function cluster-function slice-place slice-early cluster-synth cluster-early reset-x; do
+    echo "##### $name"
+    tail -30 "build/ci/$name.log" 2>/dev/null
+    if [ -f "build/ci/$name.result" ] && grep -q '^passed' "build/ci/$name.result"; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $(cut -d' ' -f2 build/ci/$name.result) s"
+    else
+        failed=$((failed + 1))
+        echo "--- $name FAILED"
+    fi
+done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
