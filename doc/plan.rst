@@ -228,8 +228,29 @@ registers and all BIST registers.
 Floorplan
 ---------
 
-The slice is about 95 x 142 um, 1.5:1 with its long edge on the spine, at 54%
-utilization counting cells, taps and macros over the core. Data flows from the
+The slice is 109.566 x 163.35 um, 1.5:1 with its long edge on the spine, at
+54% utilization counting cells, taps and macros over the core. The outline is
+sized from the first synthesis (runs/r01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis (42,832 cells, 6,574 flops)
+     - 5,783 um2
+   * - scan flops in place of plain ones
+     - 479 um2
+   * - growth to placement repair
+     - 1.02
+   * - macros
+     - 2,840 um2
+   * - core at 54%
+     - 107.406 x 161.19 um
+   * - die, with a 1.08 um margin
+     - 109.566 x 163.35 um
+
+The planned outline of about 95 x 142 um assumed 26,000 cells. Data flows from the
 outer (west) edge to the spine (east) edge of the R0 abstract. The rate maps
 and the descriptor table sit on the outer half at the north and south ends, so
 the middle of the outer edge stays open for the quad pins, with their pin edges
@@ -237,8 +258,9 @@ facing the logic. The FIFO banks sit near the spine edge with their pins facing
 the logic. The channel in front of every macro's pin edge is kept free of other
 macros for hold buffers. Edge pins are on M4 and M6.
 
-The cluster is about 220 x 290 um: two slices of 95 um and a spine of about
-30 um across, two slices of 142 um and a channel of at most 12 um down. Slice
+The cluster is 260.172 x 353.43 um: two slices of 109.6 um and a spine of
+30.24 um across, two slices of 163.4 um and a channel of 9.45 um down, inside
+the 12 um limit. Slice
 origins lie on a y grid of 8.64 um, the least common multiple of the 0.27 um
 row and the 0.192 um M6 reservation pattern, so an MY instance keeps every
 track.
