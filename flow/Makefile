@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-routed-image
 
 slice-synth:
 	$(SLICE) synth
@@ -72,6 +72,44 @@ slice-constraints:
 		echo "slice constraints: $$mode clean, $$(grep -o 'held clock gates: [0-9]*' $$log)"; \
 	done
 
+# The tree starts from the repaired placement, which therefore stands in as the placement result.
+slice-cts:
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+	$(SLICE) clean_cts
+	$(SLICE) do-cts
+
+slice-grt:
+	$(SLICE) clean_route
+	$(SLICE) do-5_1_grt
+
+# Detailed route with antenna repair, then filler cells.
+slice-route:
+	$(SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final:
+	$(SLICE) clean_finish
+	$(SLICE) do-finish
+
+slice-gds:
+	$(SLICE) do-gds
+
+# Hand-off views of the routed slice, each corner in its own session.
+SLICE_VIEWS = $(SLICE_BUILD)/views
+
+slice-views:
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+		TFE_CORNER=$$corner TFE_VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb TFE_VIEWS_DIR=$(SLICE_VIEWS) \
+			TFE_SDC=$(ROOT)/constraints/slice.sdc \
+			$(OPENROAD) -log $(SLICE_VIEWS)/$$corner.log $(FLOW_DIR)/scripts/route_views.tcl || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/tfe_slice.v
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tfe_slice.gds
+
+slice-routed-image:
+	TFE_IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb TFE_IMAGE_PNG=$(SLICE_BUILD)/slice_routed.png TFE_IMAGE_RESOLUTION=0.15 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_DIR)/scripts/route_image.tcl
+
 slice-check:
 	openroad -python -no_splash -exit $(FLOW_DIR)/checks/floorplan_check.py --odb $(TFE_CHECK_ODB) \
 		--config $(FLOW_DIR)/slice/config.mk --scan $(SLICE_BUILD)/scan_chains.txt
@@ -97,7 +135,7 @@ slice-clean:
 CLUSTER = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/cluster/config.mk
 CLUSTER_BUILD = $(ROOT)/build/flow/cluster
 
-.PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-clean
+.PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-timing cluster-image cluster-ci cluster-clean
 
 cluster-floorplan-plan:
 	python3 $(FLOW_DIR)/floorplan/cluster_floorplan.py --slice $(SLICE_BUILD)/abstract/tfe_slice.lef
@@ -111,7 +149,38 @@ cluster-floorplan:
 
 cluster-place:
 	$(CLUSTER) clean_place
-	$(CLUSTER) place
+	$(CLUSTER) place_repair_timing
+
+# Placed timing, one corner a session, with the slices timed by their abstract.
+CLUSTER_RESULTS = $(CLUSTER_BUILD)/results/asap7/cluster/base
+CLUSTER_PLACED ?= $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb
+
+cluster-timing:
+	mkdir -p $(CLUSTER_BUILD)/timing
+	for corner in slow fast; do \
+		TFE_CORNER=$$corner TFE_SDC_MODE=func TFE_CHECK_ODB=$(CLUSTER_PLACED) TFE_SDC=$(ROOT)/constraints/cluster.sdc \
+			TFE_BLOCK_LIB_DIR=$(SLICE_BUILD)/abstract \
+			$(OPENROAD) $(FLOW_DIR)/scripts/report_timing.tcl > $(CLUSTER_BUILD)/timing/$$corner.log 2>&1 || exit 1; \
+	done
+
+# The GUI draws no cell under a few pixels, so the picture is taken at 0.1 um a pixel and scaled down.
+cluster-image:
+	TFE_IMAGE_ODB=$(CLUSTER_PLACED) TFE_IMAGE_PNG=$(CLUSTER_BUILD)/cluster_placed_full.png TFE_IMAGE_RESOLUTION=0.1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_DIR)/cluster/layout_image.tcl
+	convert $(CLUSTER_BUILD)/cluster_placed_full.png -resize 900x900 $(CLUSTER_BUILD)/cluster_placed.png
+	rm $(CLUSTER_BUILD)/cluster_placed_full.png
+
+# CI: synthesis of the cluster alone, with the slices as black boxes, for the early sign-off on its netlist.
+CLUSTER_CI_NETLIST = $(CLUSTER_BUILD)/results/asap7/cluster/ci/1_2_yosys.v
+
+# Yosys writes a black box instance with its module's default LANES, which netlist readers refuse; the
+# slices take no override, so the parameter block is dropped.
+cluster-ci:
+	$(CLUSTER) FLOW_VARIANT=ci clean_synth
+	$(CLUSTER) FLOW_VARIANT=ci $(CLUSTER_CI_NETLIST)
+	perl -0pi -e 's/tfe_slice #\(\n\s*\.LANES\(32.b0*100\)\n\s*\) /tfe_slice /g' $(CLUSTER_CI_NETLIST)
+	@if grep -q 'tfe_slice #' $(CLUSTER_CI_NETLIST); then echo "cluster-ci: a slice keeps a parameter"; exit 1; fi
+	@echo "cluster netlist: $(CLUSTER_CI_NETLIST)"
 
 cluster-clean:
 	rm -rf $(CLUSTER_BUILD)

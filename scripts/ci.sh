@@ -35,7 +35,7 @@ flow_group() {
     step slice-place make -C flow NUM_CORES=8 slice-ci &&
         step slice-early signoff_step signoff/slice.toml --early build/flow/slice/ci/slice_placed.odb --out build/ci/slice-early -j 4
     step cluster-synth make -C flow NUM_CORES=4 cluster-ci &&
-        step cluster-early signoff_step signoff/cluster.toml --early build/flow/cluster/ci/cluster_synth.v --out build/ci/cluster-early -j 4
+        step cluster-early signoff_step signoff/cluster.toml --early build/flow/cluster/results/asap7/cluster/ci/1_2_yosys.v --out build/ci/cluster-early -j 4
 }
 
 for tool in signoff yosys openroad verilator iverilog sta python3; do

@@ -18,6 +18,18 @@ SLICE_ABSTRACT ?= $(TFE_ROOT)/build/flow/slice/abstract
 export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/tfe_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/tfe_slice_slow.lib
 
+# The CI variant synthesizes before any slice is placed, so the slice's own RTL gives its ports and its
+# body is left a black box. The netlist is the same as with the abstract. The body is still parsed, so every
+# module below it, the SRAM models too, must be read.
+ifeq ($(FLOW_VARIANT),ci)
+export VERILOG_FILES += $(TFE_ROOT)/models/sram/sram_fault_pkg.sv \
+	$(sort $(wildcard $(TFE_ROOT)/rtl/slice/*.sv)) \
+	$(filter-out %/sram_fault_pkg.sv,$(sort $(wildcard $(TFE_ROOT)/models/sram/*.sv)))
+export SYNTH_BLACKBOXES = tfe_slice
+export ADDITIONAL_LEFS =
+export ADDITIONAL_LIBS =
+endif
+
 # STAGE SETUP
 export LAYER_PARASITICS_FILE = $(TFE_ROOT)/flow/scripts/stage_setup.tcl
 

@@ -15,6 +15,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.992 -pitch 3.072 -of
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
 # One M9 strap runs under each column of bump pads: VDD columns every 100 um, VSS columns between them.
+# pdngen starts every layer with ground unless told, which put the VSS straps under the VDD pads and left
+# both rails with no feed.
 set bump_file [open $::env(TFE_ROOT)/flow/cluster/bumps.txt]
 foreach line [split [read $bump_file] "\n"] {
     if {[lindex $line 0] eq "VDD"} {
@@ -24,7 +26,8 @@ foreach line [split [read $bump_file] "\n"] {
 }
 close $bump_file
 set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {$first_vdd_column - $core_left}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {$first_vdd_column - $core_left}] \
+    -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}

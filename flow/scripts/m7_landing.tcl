@@ -100,5 +100,17 @@ foreach line [split [read $bump_file] "\n"] {
     set y [ord::microns_to_dbu $y]
     odb::dbBox_create $pin $m9 [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]
     $pin setPlacementStatus FIRM
+
+    # pad on its own rail's strap
+    set landed 0
+    foreach shape [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $m9
+            && [$shape xMin] <= $x && [$shape xMax] >= $x && [$shape yMin] <= $y && [$shape yMax] >= $y} {
+            set landed 1
+        }
+    }
+    if {!$landed} {
+        utl::error FLW 972 "$net_name pad at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] is not on a $net_name M9 strap."
+    }
 }
 close $bump_file
