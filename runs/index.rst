@@ -27,3 +27,23 @@ One row per run that decided something. Slack is at SS in ps against the
      -
      - 8,542
      - ``r01_first_synthesis.rst``
+   * - r02
+     - slice
+     - placement
+     - -2.5
+     - -2.5
+     - -0.08
+     - 0
+     -
+     - 9,283
+     - ``r02_slice_placement.rst``
+   * - r03
+     - cluster
+     - placement
+     - +2.5
+     - 0
+     - +14.8
+     -
+     -
+     -
+     - ``r03_cluster_placement.rst``
