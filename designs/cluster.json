@@ -92,7 +92,8 @@
   "macros": [
     "fakeram7_128x64",
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tfe_slice"
   ],
   "platform": "asap7",
   "flow": {
