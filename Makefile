@@ -43,6 +43,7 @@ lint:
 
 # PROTOCOL MODELS
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C formal
 
 # PHYSICAL FLOW
