@@ -79,6 +79,9 @@ module tfe_apb_master
     access_end = cycle;
     rdata = prdata;
     error = pslverr;
+    if (trace)
+      note($sformatf("%0d APB %s %03h data %08h pslverr %0d waits %0d%s", cycle, write ? "write" : "read", address,
+                     write ? wdata : prdata, pslverr, wait_states, dropped ? " dropped" : ""));
     if (track_window && !dropped)
       for (int s = 0; s < 4; s++)
         if (window_mask[s])

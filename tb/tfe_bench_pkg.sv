@@ -47,7 +47,6 @@ package tfe_bench_pkg;
   longint pclk_cycle = 0;
   longint last_progress = 0;
   bit     finished = 1'b0;
-  bit     failed = 1'b0;
 
   // STIMULUS
   quad_record_t stream [4][$];
@@ -96,7 +95,6 @@ package tfe_bench_pkg;
   function automatic void fail(string reason);
     if (!finished) begin
       $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
-      failed = 1'b1;
       finished = 1'b1;
     end
   endfunction

@@ -408,10 +408,13 @@ module tfe_scoreboard
               pending[s][$].gap = GAP_UNKNOWN;
             else
               pending[s][$].gap = GAP_ADJACENT;
+            if (trace && cycle != last_accept[s] + 1)
+              note($sformatf("%0d slice %0d quads %0d and %0d: %0d cycles apart, gap %s", cycle, s, pending[s][$].index,
+                             accepted_total[s], cycle - last_accept[s], pending[s][$].gap.name()));
           end
 
           if (trace)
-            note($sformatf("%0d slice %0d accepts quad %0d", cycle, s, accepted_total[s]));
+            note($sformatf("%0d slice %0d accepts quad %0d, table versions %02b", cycle, s, accepted_total[s], quad_versions(s, r, cycle)));
           quad.index = accepted_total[s];
           quad.accepted = cycle;
           quad.gap = GAP_OPEN;

@@ -56,7 +56,6 @@ module tfe_tb;
   logic [31:0]   apb_prdata;
   logic          apb_pready;
   logic          apb_pslverr;
-  logic [59:0]   scan_out;
 
   tfe_cluster dut (
     .clk         (clk),
@@ -87,7 +86,7 @@ module tfe_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_in     ('0),
-    .scan_out    (scan_out),
+    .scan_out    (),
     .scan_en     (1'b0),
     .test_mode   (1'b0)
   );
@@ -396,6 +395,7 @@ module tfe_tb;
   task automatic core_reset_pulse(real length_ns);
     #0.31;
     rst_n = 1'b0;
+    note($sformatf("core reset at cycle %0d for %.1f ns, %0d quads accepted", cycle, length_ns, accepted_sum()));
     #(length_ns);
     rst_n = 1'b1;
   endtask
@@ -561,13 +561,11 @@ module tfe_tb;
   endtask
 
   task automatic run_load();
-    int total;
     bit error;
 
     prepare("load");
     if (tables2.size() == 0)
       fail("load case has no late loads");
-    total = stream_sum();
     set_backpressure(80, 85, 0, 0, 10);
     offer_mode = OFFER_RANDOM;
     valid_percent = 40;
@@ -618,14 +616,19 @@ module tfe_tb;
 
     prepare("random");
     third = stream[0].size() / 3;
+    spoiler = spoiling_load();
+    write_load_data(load_data(spoiler), 8);
     set_backpressure(70, 80, 2, 40, 12);
     for (int s = 0; s < 4; s++)
       offer_up_to(s, third);
     wait_accepted(60);
 
+    // Grants and lane data held off first, so that every queue holds something when the reset comes
+    gnt_percent = 0;
+    filt_block = 1'b1;
+    wait_cycles(40);
+
     // Long core reset in mid-traffic, with a load and a BIST start that must have no effect
-    spoiler = spoiling_load();
-    write_load_data(load_data(spoiler), 8);
     fork
       core_reset_pulse(300.0);
       begin
@@ -644,6 +647,8 @@ module tfe_tb;
           fail($sformatf("STATUS %08h after refused accesses during core reset", status));
       end
     join
+    set_backpressure(70, 80, 2, 40, 12);
+    filt_block = 1'b0;
     wait_core_reset_clear();
     expect_status("after core reset");
 
@@ -670,9 +675,27 @@ module tfe_tb;
     expect_status("after core reset during a load");
     wait_drained("after core reset during a load");
 
+    // Core reset while a BIST start waits, which must neither run nor clear tables_valid
+    fork
+      begin
+        apb.write(ADDR_BIST_CTRL, 32'h1, error);
+        if (!error)
+          fail("BIST_CTRL start cut by a core reset completed without pslverr");
+      end
+      begin
+        @(posedge pclk iff (apb_psel && !apb_penable && apb_paddr == ADDR_BIST_CTRL));
+        core_reset_pulse(60.0);
+      end
+    join
+    wait_core_reset_clear();
+    expect_status("after core reset during a BIST start");
+
     // Core reset shorter than a pclk period, seen on STATUS however short
     offer_all();
     wait_accepted(accepted_sum() + 8);
+    gnt_percent = 0;
+    filt_block = 1'b1;
+    wait_cycles(30);
     seen = 1'b0;
     fork
       core_reset_pulse(4.3);
@@ -681,6 +704,8 @@ module tfe_tb;
         seen |= status[STATUS_CORE_RESET];
       end
     join
+    set_backpressure(70, 80, 2, 40, 12);
+    filt_block = 1'b0;
     if (!seen)
       fail("a core reset shorter than a pclk period never showed on STATUS.core_reset");
     wait_core_reset_clear();
@@ -689,6 +714,7 @@ module tfe_tb;
   endtask
 
   task automatic run_reset_apb();
+    longint started;
     logic [31:0] data;
     load_record_t late;
     bit error;
@@ -748,15 +774,42 @@ module tfe_tb;
     change_end[3][target][address] = cycle;
     expect_status("after APB reset during a load");
 
-    offer_all();
+    // The same word again, which waits until the core has finished the one it took
+    load_word(late, 1'b0, error);
+    if (error)
+      fail("LOAD_CMD after an APB reset answered pslverr");
+    expect_status("after the repeated load");
+
+    for (int s = 0; s < 4; s++)
+      offer_up_to(s, stream[s].size() - 12);
     wait_drained("after the cut load");
+
+    // APB reset during a BIST run: the core finishes it, and the next load waits for that
+    start_bist(started);
+    changed = '{default: '{default: '{default: 1'b0}}};
+    wait_cycles(200);
+    @(negedge pclk);
+    #2.9;
+    presetn = 1'b0;
+    #27.0;
+    presetn = 1'b1;
+    forget_apb_state();
+    apb.read(ADDR_ID, data, error);
+    if (error || data != ID_VALUE)
+      fail($sformatf("first APB read after presetn during BIST: %08h, pslverr %0d", data, error));
+    expect_status("after APB reset during BIST");
+    load_tables(tables);
+    if (cycle < started + longint'(MARCH_CYCLES))
+      fail($sformatf("a load completed %0d cycles after a BIST start, before the run could end", cycle - started));
+
+    offer_all();
+    wait_drained("after APB reset during BIST");
   endtask
 
   task automatic run_bist();
     longint started;
     longint done_at;
     logic [31:0] status;
-    logic [31:0] data;
     bit error;
     int quarter;
 
@@ -821,6 +874,16 @@ module tfe_tb;
     load_tables(tables);
     offer_all();
     wait_drained("after the aborted BIST");
+
+    // A new start clears bist_aborted
+    start_bist(started);
+    read_status(status);
+    if (status[3:1] != 3'b001)
+      fail($sformatf("STATUS %08h just after a start that follows an aborted run", status));
+    wait_bist_done(done_at, status);
+    if (status[3:1] != 3'b010)
+      fail($sformatf("STATUS %08h after the last BIST", status));
+    apb.expect_read(ADDR_BIST_FAIL, 32'h0, '1);
   endtask
 
   task automatic run_bist_fault();
@@ -932,6 +995,20 @@ module tfe_tb;
     wait_drained("after refused loads");
   endtask
 
+  // Repeats the widest quads of each slice's own stream at its end, so that they arrive back to back
+  task automatic append_wide_quads(int min_lines, int count);
+    for (int s = 0; s < 4; s++) begin
+      quad_record_t wide [$];
+      foreach (stream[s][i])
+        if (unique_lines(stream[s][i], 1'b0).size() >= min_lines)
+          wide.push_back(stream[s][i]);
+      if (wide.size() == 0)
+        fail($sformatf("slice %0d has no quad of %0d lines or more", s, min_lines));
+      for (int k = 0; k < count && wide.size() != 0; k++)
+        stream[s].push_back(wide[k % wide.size()]);
+    end
+  endtask
+
   bit background_stop = 1'b0;
 
   task automatic background_reads();
@@ -973,6 +1050,19 @@ module tfe_tb;
             offer_up_to(s, stream[s].size() * (phase + 2) / 6);
           wait_drained($sformatf("random phase %0d", phase));
         end
+
+        // Wide quads back to back, first into blocked lane data, then flowing
+        append_wide_quads(8, 40);
+        offer_mode = OFFER_ALWAYS;
+        set_backpressure(100, 100, 0, 0, 4);
+        filt_block = 1'b1;
+        for (int s = 0; s < 4; s++)
+          offer_up_to(s, stream[s].size() - 20);
+        wait_input_stopped(200);
+        filt_block = 1'b0;
+        wait_drained("random, wide quads into blocked lane data");
+        offer_all();
+        wait_drained("random, wide quads");
         background_stop = 1'b1;
       end
     join
