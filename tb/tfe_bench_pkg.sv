@@ -47,6 +47,7 @@ package tfe_bench_pkg;
   longint pclk_cycle = 0;
   longint last_progress = 0;
   bit     finished = 1'b0;
+  bit     reset_seen = 1'b0;               // outputs are judged only once the power-on reset has acted
 
   // STIMULUS
   quad_record_t stream [4][$];

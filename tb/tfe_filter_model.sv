@@ -46,7 +46,7 @@ module tfe_filter_model
   // TRANSFERS
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (filt_valid[s] && filt_ready[s]) begin
+      if (reset_seen && filt_valid[s] && filt_ready[s]) begin
         automatic logic [127:0] entry = filt_data[128*s +: 128];
         automatic int base = int'(entry[7:0]);
         automatic int free_count = int'(entry[12:8]);

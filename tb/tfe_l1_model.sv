@@ -32,7 +32,7 @@ module tfe_l1_model
   // TAKEN REQUESTS
   always @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (req_valid[b] && gnt[b]) begin
+      if (reset_seen && req_valid[b] && gnt[b]) begin
         for (int s = 0; s < 4; s++) begin
           if (req_mask[4*b + s]) begin
             automatic int slot = int'(req_slot[32*b + 8*s +: 8]);

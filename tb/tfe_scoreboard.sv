@@ -352,17 +352,24 @@ module tfe_scoreboard
 
   // CYCLE CHECKS
   always @(posedge clk) begin
-    bit leaving_reset;
-
-    // Reset window
     if (!rst_n) begin
       edges_in_reset++;
       edges_since_release = 0;
+      if (edges_in_reset >= READY_RESET_EDGES)
+        reset_seen = 1'b1;
     end else begin
       edges_in_reset = 0;
       if (edges_since_release < 100)
         edges_since_release++;
     end
+    if (reset_seen)
+      check_cycle();
+  end
+
+  task automatic check_cycle();
+    bit leaving_reset;
+
+    // Reset window
     leaving_reset = rst_n && edges_since_release <= RESET_EXIT_EDGES;
     if ((leaving_reset || (!rst_n && edges_in_reset >= READY_RESET_EDGES)) && quad_ready != 0)
       fail($sformatf("quad_ready %04b during core reset", quad_ready));
@@ -507,7 +514,7 @@ module tfe_scoreboard
       outstanding[s] = pending[s].size();
       pair_waiting[s] = pair_open[s];
     end
-  end
+  endtask
 
   // CORE RESET
   always @(posedge rst_n) begin

@@ -5,8 +5,8 @@ module tfe_tb;
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   real  period_ns = 0.8928;
 
   initial begin
@@ -366,7 +366,9 @@ module tfe_tb;
   endtask
 
   // RESETS
+  // Both resets fall after time zero, so that the synchronizers see the edge that asserts them
   task automatic power_on();
+    #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
     forget_apb_state();
@@ -398,6 +400,23 @@ module tfe_tb;
     note($sformatf("core reset at cycle %0d for %.1f ns, %0d quads accepted", cycle, length_ns, accepted_sum()));
     #(length_ns);
     rst_n = 1'b1;
+  endtask
+
+  // An idle slice keeps quad_ready high unless a load or a BIST run takes its input, and after a
+  // reset that cut a command neither may start
+  task automatic expect_no_command(string when);
+    int waited = 0;
+    while (quad_ready != 4'hF && waited < 200 && !finished) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (150) begin
+      @(posedge clk);
+      if (quad_ready != 4'hF) begin
+        fail($sformatf("%s: quad_ready %04b at idle slices", when, quad_ready));
+        return;
+      end
+    end
   endtask
 
   // BIST
@@ -687,8 +706,25 @@ module tfe_tb;
         core_reset_pulse(60.0);
       end
     join
+    expect_no_command("after core reset during a BIST start");
     wait_core_reset_clear();
     expect_status("after core reset during a BIST start");
+
+    // Core reset while the core writes a load, found by the load's input cycle at the idle slices
+    fork
+      begin
+        load_word(tables[0], 1'b0, error);
+        if (!error)
+          fail("LOAD_CMD cut by a core reset in the core domain completed without pslverr");
+      end
+      begin
+        @(posedge clk iff (apb_psel && quad_ready != 4'hF));
+        core_reset_pulse(40.0);
+      end
+    join
+    expect_no_command("after core reset during a load in the core domain");
+    wait_core_reset_clear();
+    load_tables(tables);
 
     // Core reset shorter than a pclk period, seen on STATUS however short
     offer_all();
