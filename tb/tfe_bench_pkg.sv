@@ -66,6 +66,7 @@ package tfe_bench_pkg;
   int filt_stall_permille = 0;
   int filt_stall_max = 0;
   bit filt_block = 1'b0;                   // filt_ready low at every slice
+  bit [3:0] filt_hold = '0;                // filt_ready low at these slices
   int gnt_off_every = 0;                   // all grants low for gnt_off_length cycles of every gnt_off_every
   int gnt_off_length = 0;
   bit trace = 1'b0;

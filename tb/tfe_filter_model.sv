@@ -34,7 +34,7 @@ module tfe_filter_model
         stall_left[s]--;
       else if (filt_stall_permille > 0 && $urandom_range(999) < filt_stall_permille)
         stall_left[s] = $urandom_range(filt_stall_max, 1);
-      allow = !filt_block && stall_left[s] == 0 && $urandom_range(99) < filt_percent;
+      allow = !filt_block && !filt_hold[s] && stall_left[s] == 0 && $urandom_range(99) < filt_percent;
 
       if (filt_valid[s])
         filt_ready[s] = allow && lines_returned(s, filt_data[128*s +: 128]);

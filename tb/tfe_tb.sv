@@ -746,6 +746,26 @@ module tfe_tb;
       fail("a core reset shorter than a pclk period never showed on STATUS.core_reset");
     wait_core_reset_clear();
     wait_drained("after short core reset");
+
+    // Second core reset while the first one's flag is being acknowledged
+    fork
+      core_reset_pulse(20.0);
+      begin
+        @(posedge pclk iff (apb_psel && apb_penable && apb_pready && apb_paddr == ADDR_STATUS && apb_prdata[STATUS_CORE_RESET]));
+        core_reset_pulse(4.3);
+      end
+      begin
+        int phase = 0;
+        for (int i = 0; i < 60 && phase < 3; i++) begin
+          read_status(status);
+          if (status[STATUS_CORE_RESET] == (phase != 1))
+            phase++;
+        end
+        if (phase < 3)
+          fail("a core reset during the core_reset acknowledge never showed on STATUS.core_reset");
+      end
+    join
+    wait_core_reset_clear();
     expect_status("at the end");
   endtask
 
@@ -886,8 +906,17 @@ module tfe_tb;
       offer_limit[s] = accepted_total[s] + (quad_valid[s] ? 1 : 0);
     while (quad_valid != 0 && !finished)
       @(posedge clk);
+
+    // Slice 2 held by its filter, so the run must wait for its lane data
+    filt_hold = 4'b0100;
     start_bist(started);
-    check_input_held(started);
+    fork
+      check_input_held(started);
+      begin
+        wait_cycles(300);
+        filt_hold = 4'b0000;
+      end
+    join
     wait_bist_done(done_at, status);
     if (status[3:1] != 3'b010)
       fail($sformatf("STATUS %08h after BIST in mid-traffic", status));
