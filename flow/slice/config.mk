@@ -56,6 +56,32 @@ export TFE_SCAN_RECORD = $(WORK_HOME)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
 
 # TIMING REPAIR
+# Hold is repaired to 15 ps, because the slice reads 4 to 6 ps worse in flat timing at the cluster.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree builder takes the 50 clock gates as macro sinks and pads the free-running registers with delay
+# buffers to meet their branches (7 to 833 registers each). The tree's own repair is skipped: the port
+# budgets follow the tree, so cts_repair.tcl reads the constraints again first and then repairs.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TFE_ROOT)/flow/scripts/cts_macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TFE_ROOT)/flow/scripts/cts_repair.tcl
+
+# scan_en reaches the clock gates ahead of the budgets' reference register, and a report_checks -from
+# the inputs then never ends, so the stock metrics reports are skipped.
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISHING
+# The fakeregfile has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(TFE_ROOT)/flow/scripts/route_final_timing.tcl
+
+# ECO
+# The routed repair works on extracted wires, with a few ps kept for the second extraction.
+export TFE_ECO_SETUP_MARGIN ?= 8
