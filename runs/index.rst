@@ -33,7 +33,7 @@ One row per run that decided something. Slack is at SS in ps against the
      - -2.5
      - -2.5
      - -0.08
-     - 0
+     -
      -
      - 9,283
      - ``r02_slice_placement.rst``
@@ -47,3 +47,13 @@ One row per run that decided something. Slack is at SS in ps against the
      -
      -
      - ``r03_cluster_placement.rst``
+   * - r04
+     - slice
+     - routed, ECO
+     - +8.18
+     - 0
+     - +9.5
+     - 0
+     - 0
+     -
+     - ``r04_slice_route.rst``
