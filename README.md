@@ -10,34 +10,39 @@ queues, the APB registers, the table loader and the BIST scheduler. The
 design is SystemVerilog in ASAP7 at 1.12 GHz, with 20 SRAM macros, memory
 BIST and full scan.
 
-<img src="doc/slice_placed.png" width="200" alt="placed slice">
+<img src="doc/cluster_placed.png" width="180" alt="placed cluster">
 
-The placed slice (R0): descriptor table and rate maps on the outer (west)
-edge, FIFO banks on the spine (east) edge.
+The placed cluster: four slices, left R0 and right MY, around the spine. The
+slice layouts are in `doc/slice_placed.png` and `doc/slice_routed.png`.
 
-**Status: not signed off.** Both levels are designed and the slice is placed
-at the target clock. The cluster's detailed placement, the clock trees,
-routing and the sign-off runs are open (see below).
+**Status: not signed off.** The slice is routed with 0 DRC and positive slack
+at SS and FF (flow report), and its hand-off views are written. The cluster is
+placed. The cluster's clock tree and routing, a whole sign-off run at either
+level, and the mutant bar are open (see below and `signoff/pending`).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS, slice placed | 892.8 ps | WNS -2.5 ps (ideal clocks) | runs/r02 |
+| clock at SS, slice routed | 892.8 ps | WNS +8.18 ps, hold +29.1 ps SS, +9.5 ps FF (flow report) | runs/r04 |
+| clock at SS, cluster placed | 892.8 ps | WNS +2.5 ps (ideal clocks, slice abstract) | runs/r03 |
 | throughput | 16 lanes a cycle | 16.00 | bench `workload` |
 | quad to last L1 request | 24 cycles | 21 | bench `latency` |
 | BIST, APB start to status | 12,000 cycles | 1,379 | bench `bist` |
 | slice cells | 26,000 planned | 42,832 | runs/r01 |
-| spine cells of its own | 14,000 planned | 20,129 | cluster synthesis |
-| SLVT share, slice | 28% | 9.9% | runs/r02 |
-| scan chain length | 800 flops | slice 548, spine 635 | runs/r02 |
+| spine cells of its own | 14,000 planned | 20,129 (23,358 placed) | runs/r03 |
+| SLVT share | 28% at each level | slice 9.9%, cluster 7.7% | runs/r02, r03 |
+| scan chain length | 800 flops | slice 548, spine 635 | runs/r02, r03 |
 | slice utilization, aspect | 54%, 1.5:1 | 53.4%, 1.501 | runs/r02 |
-| channel between slices | 12 um | 9.45 um | cluster floorplan |
-| IR drop | slice 1.0%, cluster 2.0% | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| channel between slices | 12 um | 9.45 um | runs/r03 |
+| slice DRC, LVS, IR drop | clean, 1.0% | passed on the routed slice before its ECO | runs/r04 |
+| cluster IR drop | 2.0% | not run | |
+| mutants | 85% general, 70% control | cluster 20 of 30, 18 of 20 | signoff/pending |
+| sign-off | SIGNOFF PASS at both levels | not run in whole | |
 
-The bench figures come from `signoff run signoff/slice.toml --only
-lock,design,bench` on commit caf3cb8.
+The bench figures come from `signoff run signoff/cluster.toml --only
+lock,design,bench,mutants` on commit c0d2fcb. The flow figures are those of
+the flow's own reports, read with each corner's SPEF.
 
 ## Tools
 
@@ -65,6 +70,7 @@ Other targets:
 | `make cases` | writes the bench vectors in `tests/cases` from the reference model |
 | `make model` | runs the two Murphi models of the request link |
 | `make -C flow slice-ci` | the slice from a clean synthesis through placement and its checks |
+| `make -C flow slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
 | `make -C flow cluster-place` | the cluster through placement (needs `slice-abstract`) |
 
 ## Layout of the repository
@@ -85,11 +91,18 @@ Other targets:
 
 ## Open
 
-- The cluster's detailed placement stops at the supply check of the spine rows.
-- Clock trees, routing, GDS and hand-off views of both levels are not built,
-  so no full sign-off has run, and IR drop, flat timing and the scan shift of
-  the final netlists are not measured.
-- Mutants: 19 of 30 caught in the general draw (26 needed), 18 of 20 in
-  control logic. The survivors need better tests.
-- `LANES` is 4 and only 4 is implemented.
-- The slice and the spine are larger than planned (runs/r01).
+- The cluster's clock tree, routing and GDS are not built, so the cluster has
+  no sign-off run, and flat timing, cluster IR drop and the scan shift of the
+  final netlists are not measured.
+- A whole sign-off run of the routed slice did not finish. Its misses before
+  the ECO are listed in `signoff/pending` (port skew at the FIFO read-address
+  registers, unbuffered `scan_out` ports, gate-level simulation of the final
+  netlist, register naming of `line_merge`'s 2-D arrays against the RTL).
+- Mutants: 20 of 30 caught in the general draw (26 needed). The survivors
+  need better tests and new vectors.
+- `LANES` is 4 and only 4 is implemented. The slice and the spine are larger
+  than planned (runs/r01).
+- The shader core sends the full-resolution tile index, which indexes the
+  rate map directly. The slice forms no full-resolution pixel position,
+  because no output carries one and the 128-bit lane-data entry has no room
+  for it.
