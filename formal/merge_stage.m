@@ -62,7 +62,7 @@ var
   input_tag: boolean;
   filter_tag: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function has_line(lines: line_set_t; line: line_t): boolean;
 begin
   return (lines >> line) % 2 = 1;

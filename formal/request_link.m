@@ -70,7 +70,7 @@ var
   outstanding: array [slice_t] of array [slot_t] of boolean;
   requested: array [slice_t] of array [slot_t] of line_t;
 
--- HELPERS
+-- FUNCTIONS
 function bank_of(line: line_t): bank_t;
 begin
   return line % BANKS;
