@@ -80,3 +80,17 @@ port, since allowed with its reason). It passed lock, placement, size, grid,
 design, lvs, equiv, crossings, parasitics, corners, routing, bench, macros,
 coverage, power, drc and ir. A whole run on the final database did not
 finish in this session.
+
+A run of the timing, layout and deck groups on the final database
+(``signoff run signoff/slice.toml --only timing,layout,decks``) passed
+placement, grid, lvs, power, parasitics, slack (54 of 54 items), corners, ir,
+routing and macros, and failed electrical on the unbuffered ``scan_out``
+ports::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_out[0], ...
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+
+Its clocks, sdc, constrained, exceptions, antenna and drc checks had not
+finished when these results were recorded, so they are not counted here.

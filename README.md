@@ -35,7 +35,7 @@ level, and the mutant bar are open (see below and `signoff/pending`).
 | scan chain length | 800 flops | slice 548, spine 635 | runs/r02, r03 |
 | slice utilization, aspect | 54%, 1.5:1 | 53.4%, 1.501 | runs/r02 |
 | channel between slices | 12 um | 9.45 um | runs/r03 |
-| slice DRC, LVS, IR drop | clean, 1.0% | passed on the routed slice before its ECO | runs/r04 |
+| slice sign-off slack, LVS, IR drop, routing | pass, 1.0% drop | passed on the final routed slice (`--only timing,layout,decks`, partial) | runs/r04 |
 | cluster IR drop | 2.0% | not run | |
 | mutants | 85% general, 70% control | cluster 20 of 30, 18 of 20 | signoff/pending |
 | sign-off | SIGNOFF PASS at both levels | not run in whole | |
