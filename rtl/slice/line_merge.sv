@@ -69,12 +69,12 @@ module line_merge
   logic                  s10_view;
   logic [4:0]            s10_count;
   logic [CORNERS-1:0]    s10_first;
-  logic [LINE_BITS-1:0]  s10_lines [CORNERS];
-  logic [3:0]            s10_lane_slot [CORNERS];
-  logic [3:0]            s10_lane_base [QUAD_LANES];
-  logic [3:0]            s10_first_corner [CORNERS];
-  logic [PAIR_LINES-1:0] s10_match [CORNERS];          // [c][j]: corner c has line j of the quad ahead
-  logic [FIELD_BITS-1:0] s10_fields [QUAD_LANES];
+  logic [CORNERS-1:0][LINE_BITS-1:0]     s10_lines;
+  logic [CORNERS-1:0][3:0]               s10_lane_slot;
+  logic [QUAD_LANES-1:0][3:0]            s10_lane_base;
+  logic [CORNERS-1:0][3:0]               s10_first_corner;
+  logic [CORNERS-1:0][PAIR_LINES-1:0]    s10_match;          // [c][j]: corner c has line j of the quad ahead
+  logic [QUAD_LANES-1:0][FIELD_BITS-1:0] s10_fields;
   logic                  s10_clk;
 
   // S10 REPEATED CORNERS
@@ -267,13 +267,13 @@ module line_merge
   logic                  entry_open;                    // eye-0 quad in the pairing buffer
   logic                  entry_second;                  // eye-1 quad of a pair
   logic                  entry_view;
-  logic [FIELD_BITS-1:0] entry_fields [QUAD_LANES];
-  logic [3:0]            entry_index [CORNERS];
+  logic [QUAD_LANES-1:0][FIELD_BITS-1:0] entry_fields;
+  logic [CORNERS-1:0][3:0]               entry_index;
   logic [SLOT_BITS-1:0]  entry_base;
   logic [4:0]            entry_count;
   logic [3:0]            entry_pair_count;
   logic [PAIR_LINES-1:0] entry_new;
-  logic [2:0]            entry_position [PAIR_LINES];
+  logic [PAIR_LINES-1:0][2:0]            entry_position;
   logic                  entry_clk;
 
   // PAIRING BUFFER
