@@ -27,8 +27,8 @@ signoff_step() {
 
 # GROUPS
 function_group() {
-    step slice-function signoff_step signoff/slice.toml --only lock,design,bench --out build/ci/slice-function -j 2
-    step cluster-function signoff_step signoff/cluster.toml --only lock,design,bench,mutants --out build/ci/cluster-function -j 5
+    step slice-function signoff_step signoff/slice.toml --only lock,design,bench,coverage --out build/ci/slice-function -j 2
+    step cluster-function signoff_step signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster-function -j 5
 }
 
 flow_group() {

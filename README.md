@@ -73,6 +73,14 @@ Other targets:
 | `make -C flow slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
 | `make -C flow cluster-place` | the cluster through placement (needs `slice-abstract`) |
 
+## RTL freeze
+
+The RTL is frozen at commit e203752 (`rtl/` and `models/sram/`). A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit message names that reason. From the freeze on, CI also runs the
+coverage check (90% of lines and branches over all bench runs) at both
+levels.
+
 ## Layout of the repository
 
 | folder | contents |
