@@ -28,8 +28,12 @@ model = ["models/sram/sram_fault_pkg.sv", "models/sram/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/sram/sram_fault_pkg.sv", "models/sram/fakeram7_64x256.sv"]
 
+# The slice as hardened by flow/slice (make -C flow slice-views).
 [[macro]]
 name = "tfe_slice"
+lef = "build/flow/slice/views/tfe_slice.lef"
+gds = "build/flow/slice/views/tfe_slice.gds"
+lib = { slow = "build/flow/slice/views/tfe_slice_slow.lib", typical = "build/flow/slice/views/tfe_slice_typical.lib", fast = "build/flow/slice/views/tfe_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
