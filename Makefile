@@ -15,7 +15,7 @@ TEST ?= workload
 
 .PHONY: all test ci cases sim model lint \
 	slice-synth slice-place slice-gpl cluster-synth cluster-place \
-	checks signoff clean
+	checks scan-shift flat-timing checks-bad signoff clean
 
 all: test
 
@@ -49,6 +49,40 @@ model:
 # PHYSICAL FLOW
 slice-synth slice-place slice-gpl cluster-synth cluster-place:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) $@
+
+# OWN CHECKS ON THE FINAL LAYOUTS
+# Both read what the whole sign-off runs of the two levels left in build/signoff: each level's netlist and
+# each corner's SPEF, the slice's under every slice instance.
+SLICE_SIGNOFF := build/signoff/slice
+CLUSTER_SIGNOFF := build/signoff/cluster
+
+checks: scan-shift flat-timing
+
+scan-shift:
+	$(PYTHON) scripts/checks/scan_shift.py $(SLICE_SIGNOFF)/layout/final.v --top tfe_slice \
+		--work build/checks/scan_shift_slice
+	$(PYTHON) scripts/checks/scan_shift.py $(CLUSTER_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v \
+		--top tfe_cluster --work build/checks/scan_shift_cluster
+
+flat-timing:
+	$(PYTHON) scripts/checks/flat_timing.py --top tfe_cluster \
+		--netlist $(CLUSTER_SIGNOFF)/layout/final.v --netlist $(SLICE_SIGNOFF)/layout/final.v \
+		--spef '$(CLUSTER_SIGNOFF)/parasitics/{corner}.spef' \
+		--block 'u_slice*=$(SLICE_SIGNOFF)/parasitics/{corner}.spef' \
+		--sdc constraints/cluster.sdc --jobs 3 --work build/checks/flat_timing
+
+# Each own check must fail on its bad input.
+checks-bad:
+	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/gated_chain.v --top gated_chain \
+		--work build/checks/bad_scan_gated
+	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/leaky_chain.v --top leaky_chain \
+		--work build/checks/bad_scan_leaky
+	! $(PYTHON) scripts/checks/reset_x.py tests/cases/bad_reset/bad_reset.sv --top bad_reset --clock clk=1.0 --control in_ready \
+		--reset rst_n --work build/checks/bad_reset
+	! $(PYTHON) scripts/checks/flat_timing.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
+		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
+		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_timing/tight.sdc \
+		--mode func --work build/checks/bad_timing
 
 clean:
 	rm -rf build/sim build/flow build/signoff build/ci build/checks

@@ -52,10 +52,12 @@ wait $function_pid $flow_pid
 step reset-x python3 scripts/checks/reset_x.py --work build/ci/reset_x \
     rtl/common/tfe_pkg.sv $(ls rtl/common/*.sv | grep -v tfe_pkg.sv) rtl/slice/*.sv rtl/spine/*.sv
 
+step checks-bad make checks-bad
+
 # SUMMARY
 passed=0
 failed=0
-for name in slice-function cluster-function slice-place slice-early cluster-synth cluster-early reset-x; do
+for name in slice-function cluster-function slice-place slice-early cluster-synth cluster-early reset-x checks-bad; do
     echo "##### $name"
     tail -30 "build/ci/$name.log" 2>/dev/null
     if [ -f "build/ci/$name.result" ] && grep -q '^passed' "build/ci/$name.result"; then

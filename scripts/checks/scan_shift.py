@@ -146,6 +146,39 @@ def trace_chains(args, netlist):
     return chains, broken + forks, off_chain, plain
 
 
+# SHIFT ISOLATION
+# The functional modes leave setup from scan_in unchecked. That holds only if scan_in reaches nothing but shift
+# inputs, and every scan flop selects its shift input from scan_en itself, with no inversion on the way.
+def shift_isolation(args, netlist):
+    loads = {}
+    for name, cell in netlist.cells.items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction == "input":
+                for bit in cell["connections"][pin]:
+                    loads.setdefault(bit, []).append((name, pin))
+    problems = []
+    pending = list(netlist.ports[args.scan_in]["bits"])
+    seen = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for cell, pin in loads.get(bit, []):
+            kind = netlist.cells[cell]["type"]
+            if BUFFER.match(kind) or INVERTER.match(kind):
+                pending.extend(netlist.cells[cell]["connections"]["Y"])
+            elif not (SCAN_FLOP.match(kind) and pin == "SI"):
+                problems.append(f"{args.scan_in} reaches {cell}/{pin} ({kind})")
+    for name, cell in netlist.cells.items():
+        if SCAN_FLOP.match(cell["type"]):
+            origin, inversions = netlist.source(netlist.pin(name, "SE"))
+            if origin[0] != "port" or origin[1] != args.scan_enable or inversions % 2:
+                problems.append(f"{name}/SE comes from {origin[0]} {origin[1]}"
+                                + (" inverted" if inversions % 2 else ""))
+    return problems
+
+
 # SIMULATION
 # The kit's flop models switch their outputs in the same time step as the clock, so a flop behind a deeper
 # clock tree would shift its neighbour's new bit. A copy with 10 ps on every Q and QN keeps the chains exact.
@@ -236,6 +269,7 @@ def main():
                         help="input held at 1 (default: scan_en test_mode rst_n presetn)")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--limit", type=int, default=800, help="longest chain allowed")
     parser.add_argument("--extra", type=int, default=64, help="pattern bits checked beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -263,6 +297,12 @@ def main():
                        f"({len(unended)} chains open)")
     if sum(len(chain["flops"]) for chain in chains) == 0:
         fail(args.top, "no scan flop on any chain")
+    isolation = shift_isolation(args, netlist)
+    for problem in isolation[:20]:
+        print(f"  isolation: {problem}")
+    if isolation:
+        fail(args.top, f"{len(isolation)} connections let {args.scan_in} or a shift select act with "
+                       f"{args.scan_enable} low")
 
     cycles = simulate(args, work, netlist, chains)
 
@@ -290,7 +330,7 @@ def main():
         print(f"  {len(plain)} flops without scan: {' '.join(sorted(plain)[:6])}")
 
     lengths = [len(chain["flops"]) for chain in chains]
-    summary = (f"{len(chains)} chains, {sum(lengths)} flops, longest {max(lengths)}, "
+    summary = (f"{len(chains)} chains, {sum(lengths)} flops, longest {max(lengths)}, shift isolated by {args.scan_enable}, "
                f"{cycles} shift cycles")
     if problems:
         fail(args.top, f"{'; '.join(problems[:4])} ({summary})")

@@ -1,0 +1,21 @@
+module leaky_chain (clk, rst_n, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input test_mode;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+ input data_in;
+ output data_out;
+ wire q0, q1, q2, q3, d1, d2, shift_select;
+ SDFHx1_ASAP7_75t_R \stage_reg[0]  (.CLK(clk), .D(data_in), .QN(q0), .SE(scan_en), .SI(scan_in[0]));
+ AND2x2_ASAP7_75t_R g1 (.A(q0), .B(scan_in[1]), .Y(d1));
+ SDFHx1_ASAP7_75t_R \stage_reg[1]  (.CLK(clk), .D(d1), .QN(q1), .SE(scan_en), .SI(q0));
+ BUFx2_ASAP7_75t_R out_0 (.A(q1), .Y(scan_out[0]));
+ INVx1_ASAP7_75t_R g2 (.A(rst_n), .Y(shift_select));
+ SDFHx1_ASAP7_75t_R \queue_reg[0]  (.CLK(clk), .D(q1), .QN(q2), .SE(shift_select), .SI(scan_in[1]));
+ XOR2xp5_ASAP7_75t_R g3 (.A(q2), .B(q0), .Y(d2));
+ SDFHx1_ASAP7_75t_R \queue_reg[1]  (.CLK(clk), .D(d2), .QN(q3), .SE(scan_en), .SI(q2));
+ BUFx2_ASAP7_75t_R out_1 (.A(q3), .Y(scan_out[1]));
+ assign data_out = q3;
+endmodule
