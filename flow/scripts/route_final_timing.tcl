@@ -19,3 +19,7 @@ report_checks -scenes fast -path_delay min -format full_clock_expanded -digits 1
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# PORT REGISTER ARRIVALS
+source $::env(TFE_ROOT)/flow/scripts/port_skew.tcl
+report_port_skew routed

@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
     dict lappend domains [get_name [lindex $clock 0]] [list $inst $x $y]
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$port_buffer eq "NULL"} {
+    utl::error FLW 915 "No BUFx2_ASAP7_75t_L for the scan_out port buffers."
+}
+
 set record [open $::env(TFE_SCAN_RECORD) w]
 puts $record "# chain port length inversions clock flops (scan_in to scan_out)"
 set total 0
@@ -137,7 +142,6 @@ foreach {clock_name first_port chain_count} $chain_plan {
         # The port was tied low in the RTL; its tie cell goes with the old net.
         set tied_net [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $shift_net
         if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
             set loads 0
             foreach pin [$tied_net getITerms] {
@@ -152,6 +156,24 @@ foreach {clock_name first_port chain_count} $chain_plan {
                 odb::dbNet_destroy $tied_net
             }
         }
+
+        # Port buffer
+        # An output that switches needs a buffer between its logic and the port, and the stock port
+        # buffering ran while the port was still tied. The buffer starts at the port and is legalized later.
+        set port_net [odb::dbNet_create $block "scan_out_$port"]
+        $scan_out connect $port_net
+        set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port"]
+        [$buffer findITerm A] connect $shift_net
+        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        set pin_box [$scan_out getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+        set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+
         set length [llength $names]
         puts $record "$chain $port $length [expr {$length % 2}] $clock_name [join $names { }]"
         incr total $length
