@@ -9,9 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tfe_model import (  # noqa: E402
-    BANKS, LANES, LINE_MASK, SLICES, TARGET_DESCRIPTOR, TARGET_MAP_EYE0, TARGET_MAP_EYE1,
+    BANKS, LANES, LINE_MASK, PAIR_LINE_LIMIT, SLICES, TARGET_DESCRIPTOR, TARGET_MAP_EYE0, TARGET_MAP_EYE1,
     Descriptor, LaneEntry, LaneTexel, Load, Quad, Tables,
-    decode_rate, decode_traffic, encode_descriptor, float_bits, issue_slice, map_address, pair_slots, quad_footprint,
+    decode_rate, decode_traffic, encode_descriptor, float_bits, fx, issue_slice, map_address, pair_slots, quad_footprint,
     set_rate_code,
 )
 
@@ -586,6 +586,215 @@ def load_case():
     return Case("load", loads, interleave(per_slice), late_loads)
 
 
+# EDGES
+
+def exact(fixed):
+    # A coordinate whose fixed-point value is exactly this, below 2^24 in magnitude.
+    return float_bits(fixed / 65536)
+
+
+def derivative_quad(slice_index, tile, desc_index, changes):
+    # Lanes 0 to 2 at (0.25, 0.375) and lane 3 a little off, so every derivative is zero until
+    # the coordinates numbered 2 * lane + axis in changes are replaced.
+    fixed = [(1 << 14, 3 << 13)] * 3 + [((1 << 14) + 40, (3 << 13) + 24)]
+    coords = [exact(value) for pair in fixed for value in pair]
+    for position, bits in changes.items():
+        coords[position] = bits
+    return Quad(slice_index, 0, tile[0], tile[1], desc_index, tuple(coords))
+
+
+def exact_large(fixed):
+    bits = float_bits(fixed / 65536)
+    if fx(bits) != fixed:
+        raise AssertionError(f"fixed value {fixed:#x} is not a float")
+    return bits
+
+
+def derivative_edges(slice_index, tile, desc_index):
+    quads = []
+    for axis in (0, 1):
+        for lane, other in ((1, 2), (2, 1)):
+            base = (1 << 14) if axis == 0 else (3 << 13)
+
+            # Difference -2^32 + 2^i, whose top bit is 31: lanes 0 and other at 2^31 - 2^i, this lane
+            # saturated low. At rate 1x1 the level is capped. Below i = 7 no float gives 2^31 - 2^i,
+            # and i = 0 comes from both lanes saturated.
+            for i in [0] + list(range(7, 31)):
+                high = float_bits(40000.0) if i == 0 else exact_large((1 << 31) - (1 << i))
+                changes = {axis: high, 2 * other + axis: high, 2 * lane + axis: float_bits(-40000.0)}
+                quads.append(derivative_quad(slice_index, tile, desc_index, changes))
+
+            # Magnitudes around powers of two where the level follows them
+            differences = []
+            for m in range(5, 16):
+                differences += [1 << m, -(1 << m), (1 << m) - 1, 1 - (1 << m), (1 << m) + 1, -(1 << m) - 1]
+            differences += [(1 << i) - (1 << 13) for i in range(12)]
+            for difference in differences:
+                changes = {2 * lane + axis: exact(base + difference)}
+                quads.append(derivative_quad(slice_index, tile, desc_index, changes))
+    return quads
+
+
+def level_quads(slice_index, tile, desc_index, descriptor):
+    # One lone eye-0 quad per level: |du/dx| of 2^L texels gives level L exactly.
+    quads = []
+    u = 19661
+    v = 26214
+    for lod in range(min(descriptor.width, descriptor.height) - 1):
+        step = 1 << (16 + lod - descriptor.width)
+        fixed = [(u, v), (u + step, v), (u, v), (u + step, v + 3)]
+        coords = tuple(exact(value) for pair in fixed for value in pair)
+        quads.append(Quad(slice_index, 0, tile[0], tile[1], desc_index, coords))
+    return quads
+
+
+def corner_placement(line_x, line_y, corner):
+    # Lane footprint whose corner (0 TL, 1 TR, 2 BL, 3 BR) falls on line (line_x, line_y) and is
+    # the first corner of the lane on that line.
+    if corner == 0:
+        return one(line_x, line_y)
+    if corner == 1:
+        return wide(line_x - 1, line_y)
+    if corner == 2:
+        return tall(line_x, line_y - 1)
+    return square(line_x - 1, line_y - 1)
+
+
+def matched_pair(quad, origin, corner, position, eye0_lanes=None):
+    # Eye-0 quad of eight lines, then an eye-1 quad whose corner is the first to name eye-0 line
+    # number position; its other lines are new.
+    x, y = origin
+    if eye0_lanes is None:
+        eye0_lanes = [square(x, y), square(x + 4, y), one(x, y), one(x, y)]
+    eye0_lines = []
+    for line_x, line_y, straddle_x, straddle_y in eye0_lanes:
+        for dy in (0, 1 if straddle_y else 0):
+            for dx in (0, 1 if straddle_x else 0):
+                if (line_x + dx, line_y + dy) not in eye0_lines:
+                    eye0_lines.append((line_x + dx, line_y + dy))
+
+    lane = corner // 4
+    target = eye0_lines[position]
+    lanes = [one(x + 20 + 3 * m, y + 10) for m in range(lane)]
+    lanes.append(corner_placement(*target, corner % 4))
+    while len(lanes) < LANES:
+        lanes.append(lanes[0])
+    return [quad(0, eye0_lanes), quad(1, lanes)]
+
+
+def boundary_pairs(quad, row):
+    pairs = []
+    eye0_lanes = [square(126, row), square(128, row), one(126, row), one(126, row)]
+    for corner in range(1, 4 * LANES):
+        if corner >= 4:
+            pairs += matched_pair(quad, (60, row - 10), corner, 5, eye0_lanes)
+            pairs += matched_pair(quad, (140, row + 6), corner, 1, eye0_lanes)
+        else:
+            above = {1: 4, 2: 2, 3: 3}[corner]
+            pairs += matched_pair(quad, (60, row - 10), corner, above, eye0_lanes)
+
+    above_lanes = [square(130, row), square(134, row), one(130, row), one(130, row)]
+    below_lanes = [square(100, row - 2), square(104, row - 2), one(100, row - 2), one(100, row - 2)]
+    for position in range(PAIR_LINE_LIMIT):
+        pairs += matched_pair(quad, (40, row - 10), 4 + position, position, above_lanes)
+        pairs += matched_pair(quad, (140, row - 8), 4 + position, position, below_lanes)
+    return pairs
+
+
+def edges_case():
+    rng = random.Random(5005)
+    tile = (0, 0)
+
+    # Every map word whose address has one bit set, and word 0, with different codes in each eye
+    codes = [RATE_1X1, RATE_2X2, RATE_4X4, 0x1, 0x4, 0x6, 0x9]
+    rate_tiles = [(0, 0), (16, 0), (32, 0), (16, 1), (32, 2), (16, 5), (32, 10), (16, 21)]
+    loads = []
+    for tile_x, tile_y in rate_tiles:
+        for view in (TARGET_MAP_EYE0, TARGET_MAP_EYE1):
+            word = 0
+            for nibble in range(16):
+                word = set_rate_code(word, nibble, rng.choice(codes))
+            if (tile_x, tile_y) == tile:
+                word = set_rate_code(word, 0, RATE_1X1)
+            loads.append(Load(0xF, view, map_address(tile_x, tile_y), word))
+
+    # Descriptors at 0, at every one-bit index and at every one-zero index, with texture sizes
+    # that set each bit of a level's base offset
+    sizes = [(11, 11), (11, 10), (10, 11), (10, 10), (10, 9), (9, 9), (9, 8), (8, 8), (8, 7), (7, 7),
+             (7, 6), (6, 5), (5, 4), (4, 3)]
+    level_indexes = [0, 1, 2, 4, 8, 16, 32, 63, 62, 61, 59, 55, 47, 31]
+    descriptors = {}
+    for index, (width, height) in zip(level_indexes, sizes):
+        descriptors[index] = encode_descriptor(rng.getrandbits(34), width, height, 0, 15)
+    merge_index = 10
+    plain_index = 40
+    descriptors[merge_index] = encode_descriptor(0x1_2340_0000, 11, 11, 0, 0)
+
+    # A 2^18 boundary of line addresses falls at offset 128 of row 100 of a 256-line-wide texture.
+    # The blocks above the boundaries have high bits 1000..., 1010... and 0101..., so that every high
+    # bit is 1 on one side of some boundary and 0 on one side of another.
+    boundary_row = 100
+    boundary_indexes = [20, 21, 22]
+    for index, block in zip(boundary_indexes, (0x8000, 0xAAAA, 0x5555)):
+        descriptors[index] = encode_descriptor((block << 18) - 256 * boundary_row - 128, 10, 10, 0, 0)
+    descriptors[plain_index] = encode_descriptor(0x0_5500_0000, 10, 10, 0, 15)
+    for index, word in descriptors.items():
+        loads.append(Load(0xF, TARGET_DESCRIPTOR, index, word))
+
+    def texel_quad_at(slice_index, desc_index, fraction_rng):
+        descriptor = Descriptor.decode(descriptors[desc_index])
+
+        def quad(view, lanes):
+            texels = [line_texel(line_x, line_y, straddle_x, straddle_y,
+                                 (fraction_rng.randrange(16) / 16, fraction_rng.randrange(16) / 16))
+                      for line_x, line_y, straddle_x, straddle_y in lanes]
+            return texel_quad(slice_index, view, tile, desc_index, descriptor, texels)
+        return quad
+
+    per_slice = []
+    for slice_index in range(SLICES):
+        quads = []
+
+        # Level bases
+        for index in level_indexes:
+            quads += level_quads(slice_index, tile, index, Descriptor.decode(descriptors[index]))
+
+        # Derivatives at the edges of the magnitude logic
+        quads += derivative_edges(slice_index, tile, plain_index)
+
+        # Pairs in which each corner of the eye-1 quad meets each line of the eye-0 quad
+        quad = texel_quad_at(slice_index, merge_index, rng)
+        for corner in range(4 * LANES):
+            for position in range(PAIR_LINE_LIMIT):
+                number = 8 * corner + position
+                origin = (40 + 8 * (number % 48), 20 + 24 * (number // 48))
+                quads += matched_pair(quad, origin, corner, position)
+
+        # The same across 2^18 boundaries, with the corner on one side and corner 0 on the other.
+        # Eye-0 lines straddle the boundary for every corner, and lie wholly above or below it for
+        # every eye-0 line.
+        for index in boundary_indexes:
+            quads += boundary_pairs(texel_quad_at(slice_index, index, rng), boundary_row)
+
+        # Runs of lone quads of one eye on tiles of different words, whose level follows the rate.
+        # Two such quads in a row show whether a held pipeline disturbs the map read of the first.
+        for run in range(24):
+            view = run % 2
+            for k in range(6):
+                tile_x, tile_y = rate_tiles[(run + k) % len(rate_tiles)]
+                tile_x += rng.randrange(2)
+                step = 1 << 9
+                u = rng.randrange(1 << 15, 3 << 15)
+                v = rng.randrange(1 << 15, 3 << 15)
+                fixed = [(u, v), (u + step, v + rng.randrange(step)), (u + rng.randrange(step), v + step),
+                         (u + step, v + step)]
+                coords = tuple(exact(value) for pair in fixed for value in pair)
+                quads.append(Quad(slice_index, view, tile_x, tile_y, plain_index, coords))
+        per_slice.append(quads)
+
+    return Case("edges", loads, interleave(per_slice))
+
+
 # CASES
 
 CASE_BUILDERS = {
@@ -594,6 +803,7 @@ CASE_BUILDERS = {
     "merge": merge_case,
     "random": random_case,
     "load": load_case,
+    "edges": edges_case,
 }
 
 

@@ -201,6 +201,27 @@ module tfe_tb;
                    stream[0].size(), stream[1].size(), stream[2].size(), stream[3].size(), tables.size(), tables2.size()));
   endtask
 
+  // Puts a case's quads behind the streams and loads its tables, which only a drained cluster may take
+  task automatic append_case(string name);
+    string directory = "tests/cases";
+    load_record_t extra [$];
+    int total = 0;
+
+    void'($value$plusargs("cases=%s", directory));
+    foreach (quad_file[i])
+      quad_file[i] = '0;
+    $readmemh({directory, "/", name, ".quads.hex"}, quad_file);
+    for (int i = 0; i < MAX_QUADS && quad_file[i] != 0; i++) begin
+      stream[record_slice(quad_file[i])].push_back(quad_file[i]);
+      total++;
+    end
+    read_loads({directory, "/", name, ".tables.hex"}, extra);
+    if (total == 0 || extra.size() == 0)
+      fail($sformatf("case %s has no quads or no tables", name));
+    note($sformatf("case %s appended: %0d quads, %0d loads", name, total, extra.size()));
+    load_tables(extra);
+  endtask
+
   // REGISTER MODEL
   logic [11:0] tables_valid_model;
   logic [2:0]  bist_flags_model;           // {aborted, done, busy}
@@ -580,6 +601,7 @@ module tfe_tb;
   endtask
 
   task automatic run_load();
+    load_record_t steady;
     bit error;
 
     prepare("load");
@@ -605,6 +627,89 @@ module tfe_tb;
     offer_all();
     wait_drained("load");
     expect_status("after late loads");
+
+    // Rewrites of a word that no late load touches, so no quad can tell old from new
+    steady = unchanged_load();
+    load_at_idle_slices(steady);
+    for (int s = 0; s < 4; s++)
+      load_into_held_slice(s, steady);
+    expect_status("after loads into held slices");
+  endtask
+
+  // A word of the first table set that the late loads leave alone, for every slice
+  function automatic load_record_t unchanged_load();
+    foreach (tables[i]) begin
+      bit touched = 1'b0;
+      foreach (tables2[k])
+        if (load_target(tables2[k]) == load_target(tables[i]) && load_address(tables2[k]) == load_address(tables[i]))
+          touched = 1'b1;
+      if (!touched && load_mask(tables[i]) == 4'hF)
+        return tables[i];
+    end
+    fail("load case has no table word that the late loads leave alone");
+    return tables[0];
+  endfunction
+
+  // At idle slices a load takes exactly one input cycle of each
+  task automatic load_at_idle_slices(load_record_t record);
+    int low_cycles [4] = '{default: 0};
+    bit loading = 1'b1;
+    bit error;
+
+    fork
+      begin
+        load_word(record, 1'b0, error);
+        loading = 1'b0;
+      end
+      while (loading && !finished) begin
+        @(posedge clk);
+        for (int s = 0; s < 4; s++)
+          if (!quad_ready[s])
+            low_cycles[s]++;
+      end
+    join
+    if (error)
+      fail("LOAD_CMD at idle slices answered pslverr");
+    for (int s = 0; s < 4; s++)
+      if (low_cycles[s] != 1)
+        fail($sformatf("a load at idle slices held slice %0d's quad_ready low for %0d cycles", s, low_cycles[s]));
+  endtask
+
+  // The slice's pipeline is held by its lane data, so no slot passes there and the access must
+  // wait until the hold is released
+  task automatic load_into_held_slice(int s, load_record_t record);
+    int original = stream[s].size();
+    int stopped = 0;
+    longint released = 0;
+    bit error;
+
+    set_backpressure(100, 100, 0, 0, 4);
+    repeat (2)
+      for (int i = 0; i < original; i++)
+        stream[s].push_back(stream[s][i]);
+    filt_hold[s] = 1'b1;
+    offer_limit[s] = stream[s].size();
+    while (stopped < 100 && !finished) begin
+      @(posedge clk);
+      stopped = quad_valid[s] && !quad_ready[s] ? stopped + 1 : 0;
+      progress();
+    end
+
+    fork
+      begin
+        load_word(record, 1'b0, error);
+        if (error)
+          fail($sformatf("LOAD_CMD into held slice %0d answered pslverr", s));
+      end
+      begin
+        wait_cycles(200);
+        released = cycle;
+        filt_hold[s] = 1'b0;
+      end
+    join
+    if (apb.access_end < released)
+      fail($sformatf("LOAD_CMD completed at cycle %0d while slice %0d could not write the word before %0d", apb.access_end, s, released));
+    wait_drained($sformatf("load into held slice %0d", s));
   endtask
 
   // A descriptor that traffic still to come reads, and a word that would spoil it
@@ -627,6 +732,8 @@ module tfe_tb;
   endfunction
 
   task automatic run_reset_core();
+    longint started;
+    longint done_at;
     logic [31:0] status;
     load_record_t spoiler;
     bit error;
@@ -639,13 +746,14 @@ module tfe_tb;
     write_load_data(load_data(spoiler), 8);
     set_backpressure(70, 80, 2, 40, 12);
     for (int s = 0; s < 4; s++)
-      offer_up_to(s, third);
+      offer_up_to(s, 2 * third);
     wait_accepted(60);
 
-    // Grants and lane data held off first, so that every queue holds something when the reset comes
+    // Grants and lane data held off first, so that every queue holds something when the reset
+    // comes. Quads are still offered when the input stops, so every pipeline stage holds one too.
     gnt_percent = 0;
     filt_block = 1'b1;
-    wait_cycles(40);
+    wait_input_stopped(40);
 
     // Long core reset in mid-traffic, with a load and a BIST start that must have no effect
     fork
@@ -766,6 +874,15 @@ module tfe_tb;
       end
     join
     wait_core_reset_clear();
+    expect_status("after the resets");
+
+    // BIST waits for every slice, queue and FIFO to be empty, so a run after the resets shows
+    // whether any of them was left with a count that the reset should have cleared
+    start_bist(started);
+    wait_bist_done(done_at, status);
+    if (status[3:1] != 3'b010)
+      fail($sformatf("STATUS %08h after BIST following the core resets", status));
+    apb.expect_read(ADDR_BIST_FAIL, 32'h0, '1);
     expect_status("at the end");
   endtask
 
@@ -982,6 +1099,22 @@ module tfe_tb;
     wait_bist_done(done_at, status);
     apb.expect_read(ADDR_BIST_FAIL, expected, '1);
 
+    // Faults in word 127 that appear after its last write, so only the final read pass can see
+    // them. March C- starts about 60 cycles after the access, and the last write to word 127
+    // comes 640 cycles before the final read, so faults added 1000 cycles after the access fall
+    // between the two.
+    clear_faults();
+    start_bist(started);
+    while (cycle < started + 1000 && !finished)
+      @(posedge clk);
+    add_fault("tfe_tb.dut.u_slice0.u_collar_map0", 127, 17, 1'b1);
+    add_fault("tfe_tb.dut.u_slice1.u_collar_map1", 127, 40, 1'b1);
+    add_fault("tfe_tb.dut.u_slice2.u_collar_fifo0", 127, 2, 1'b1);
+    add_fault("tfe_tb.dut.u_slice3.u_collar_fifo1", 127, 63, 1'b1);
+    expected = (32'h1 << (5*0 + 0)) | (32'h1 << (5*1 + 1)) | (32'h1 << (5*2 + 3)) | (32'h1 << (5*3 + 4));
+    wait_bist_done(done_at, status);
+    apb.expect_read(ADDR_BIST_FAIL, expected, '1);
+
     clear_faults();
     start_bist(started);
     wait_bist_done(done_at, status);
@@ -1088,6 +1221,40 @@ module tfe_tb;
     end
   endtask
 
+  // The widest quad of a slice arrives just after the BIST start reaches the core domain, with the
+  // other slices idle, so the run must wait for a quad that reaches the spine only after the status
+  // links have settled. It is offered one cycle after the first access edge, early enough to be
+  // taken before the input is held, because a quad taken after the run would read the tables that
+  // March C- left behind.
+  task automatic bist_with_wide_quad(int s);
+    longint started;
+    longint done_at;
+    logic [31:0] status;
+    int widest = 0;
+
+    foreach (stream[s][i])
+      if (unique_lines(stream[s][i], 1'b0).size() > unique_lines(stream[s][widest], 1'b0).size())
+        widest = i;
+    stream[s].push_back(stream[s][widest]);
+    set_backpressure(100, 100, 0, 0, 1);
+    load_tables(tables);
+    fork
+      start_bist(started);
+      begin
+        @(posedge pclk iff (apb_psel && apb_penable && apb_paddr == ADDR_BIST_CTRL));
+        @(posedge clk);
+        offer_limit[s] = stream[s].size();
+      end
+    join
+    if (accepted_total[s] != stream[s].size())
+      fail($sformatf("slice %0d had not taken its quad when the BIST start completed", s));
+    wait_bist_done(done_at, status);
+    if (status[3:1] != 3'b010)
+      fail($sformatf("STATUS %08h after BIST with a quad entering slice %0d", status, s));
+    apb.expect_read(ADDR_BIST_FAIL, 32'h0, '1);
+    wait_drained($sformatf("after BIST with a quad entering slice %0d", s));
+  endtask
+
   task automatic run_random();
     int seed = 1;
 
@@ -1128,7 +1295,18 @@ module tfe_tb;
         wait_drained("random, wide quads into blocked lane data");
         offer_all();
         wait_drained("random, wide quads");
+
+        // The background reads stop here, because they would keep the commands off the bus
         background_stop = 1'b1;
+        for (int s = 0; s < 4; s++)
+          bist_with_wide_quad(s);
+
+        // Edge cases of the arithmetic and the merge, with the grants thinned so that the
+        // pipeline holds often
+        append_case("edges");
+        set_backpressure(45, 80, 3, 30, 8);
+        offer_all();
+        wait_drained("edge cases");
       end
     join
   endtask
