@@ -40,6 +40,13 @@ package sram_fault_pkg;
     end
     if (result.len() > 4 && result.substr(0, 3) == "TOP.")
       result = result.substr(4, result.len() - 1);
+
+    // The gate-level flattener keeps each macro as an instance named u_ and its hierarchical name, so
+    // ".u_u_" is read back as ".u_". No RTL instance name starts with u_u_.
+    for (int i = 0; i + 5 <= result.len(); i++) begin
+      if (result.substr(i, i + 4) == ".u_u_")
+        result = {result.substr(0, i + 2), result.substr(i + 5, result.len() - 1)};
+    end
     return result;
   endfunction
 
