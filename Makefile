@@ -58,18 +58,23 @@ CLUSTER_SIGNOFF := build/signoff/cluster
 
 checks: scan-shift flat-timing
 
+# The flow's own final netlists and SPEF serve as well, before sign-off has run.
+FINAL_CLUSTER_NETLIST ?= $(CLUSTER_SIGNOFF)/layout/final.v
+FINAL_SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+FLAT_CLUSTER_SPEF ?= $(CLUSTER_SIGNOFF)/parasitics/{corner}.spef
+FLAT_SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/{corner}.spef
+FLAT_WORK ?= build/checks/flat_timing
+
 scan-shift:
-	$(PYTHON) scripts/checks/scan_shift.py $(SLICE_SIGNOFF)/layout/final.v --top tfe_slice \
-		--work build/checks/scan_shift_slice
-	$(PYTHON) scripts/checks/scan_shift.py $(CLUSTER_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v \
-		--top tfe_cluster --work build/checks/scan_shift_cluster
+	$(PYTHON) scripts/checks/scan_shift.py $(FINAL_SLICE_NETLIST) --top tfe_slice --work build/checks/scan_shift_slice
+	$(PYTHON) scripts/checks/scan_shift.py $(FINAL_CLUSTER_NETLIST) $(FINAL_SLICE_NETLIST) --top tfe_cluster \
+		--work build/checks/scan_shift_cluster
 
 flat-timing:
 	$(PYTHON) scripts/checks/flat_timing.py --top tfe_cluster \
-		--netlist $(CLUSTER_SIGNOFF)/layout/final.v --netlist $(SLICE_SIGNOFF)/layout/final.v \
-		--spef '$(CLUSTER_SIGNOFF)/parasitics/{corner}.spef' \
-		--block 'u_slice*=$(SLICE_SIGNOFF)/parasitics/{corner}.spef' \
-		--sdc constraints/cluster.sdc --jobs 3 --work build/checks/flat_timing
+		--netlist $(FINAL_CLUSTER_NETLIST) --netlist $(FINAL_SLICE_NETLIST) \
+		--spef '$(FLAT_CLUSTER_SPEF)' --block 'u_slice*=$(FLAT_SLICE_SPEF)' \
+		--sdc constraints/cluster.sdc --jobs 3 --work $(FLAT_WORK)
 
 # Each own check must fail on its bad input.
 checks-bad:
