@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-routed-image
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-grt-split slice-route slice-eco slice-final slice-gds slice-views slice-routed-image
 
 slice-synth:
 	$(SLICE) synth
@@ -82,6 +82,13 @@ slice-grt:
 	$(SLICE) clean_route
 	$(SLICE) do-5_1_grt
 
+# Three long nets of the r05 slice came out over the slew limit once routed. This step splits their drivers
+# at global route; it names them, so it serves only that build and is not yet part of slice-grt.
+slice-grt-split:
+	mv $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt_before_split.odb
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/grt_split.tcl RUN_LOG_NAME_STEM=5_1_grt_split
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/grt_split_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_split_repair
+
 # Detailed route with antenna repair, then filler cells.
 slice-route:
 	$(SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -140,14 +147,19 @@ slice-clean:
 	rm -rf $(SLICE_BUILD)
 
 # CLUSTER
-# The slices are read as the abstract that slice-abstract writes.
-CLUSTER = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/cluster/config.mk
+# The slices are read from one folder of views: the routed slice's (slice-views) by default, the early
+# abstract (slice-abstract) before the slice is routed, or a kept copy of an earlier slice.
+CLUSTER_SLICE_VIEWS ?= $(SLICE_VIEWS)
+CLUSTER_VARIANT ?= base
+CLUSTER_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/cluster/config.mk SLICE_VIEWS=$(CLUSTER_SLICE_VIEWS)
+CLUSTER = $(CLUSTER_FLOW) FLOW_VARIANT=$(CLUSTER_VARIANT)
 CLUSTER_BUILD = $(ROOT)/build/flow/cluster
 
-.PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-timing cluster-image cluster-ci cluster-clean
+.PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-timing cluster-image cluster-ci cluster-clean \
+	cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds cluster-routed-image cluster-check
 
 cluster-floorplan-plan:
-	python3 $(FLOW_DIR)/floorplan/cluster_floorplan.py --slice $(SLICE_BUILD)/abstract/tfe_slice.lef
+	python3 $(FLOW_DIR)/floorplan/cluster_floorplan.py --slice $(CLUSTER_SLICE_VIEWS)/tfe_slice.lef
 
 cluster-synth:
 	$(CLUSTER) synth
@@ -160,17 +172,60 @@ cluster-place:
 	$(CLUSTER) clean_place
 	$(CLUSTER) place_repair_timing
 
-# Placed timing, one corner a session, with the slices timed by their abstract.
-CLUSTER_RESULTS = $(CLUSTER_BUILD)/results/asap7/cluster/base
+# Placed timing, one corner a session, with the slices timed by their views.
+CLUSTER_RESULTS = $(CLUSTER_BUILD)/results/asap7/cluster/$(CLUSTER_VARIANT)
 CLUSTER_PLACED ?= $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb
 
 cluster-timing:
 	mkdir -p $(CLUSTER_BUILD)/timing
 	for corner in slow fast; do \
 		TFE_CORNER=$$corner TFE_SDC_MODE=func TFE_CHECK_ODB=$(CLUSTER_PLACED) TFE_SDC=$(ROOT)/constraints/cluster.sdc \
-			TFE_BLOCK_LIB_DIR=$(SLICE_BUILD)/abstract \
+			TFE_BLOCK_LIB_DIR=$(CLUSTER_SLICE_VIEWS) \
 			$(OPENROAD) $(FLOW_DIR)/scripts/report_timing.tcl > $(CLUSTER_BUILD)/timing/$$corner.log 2>&1 || exit 1; \
 	done
+
+# The tree starts from the repaired placement, which therefore stands in as the placement result.
+cluster-cts:
+	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $(CLUSTER_RESULTS)/3_place.odb
+	$(CLUSTER) clean_cts
+	$(CLUSTER) do-cts
+
+cluster-grt:
+	$(CLUSTER) clean_route
+	$(CLUSTER) do-5_1_grt
+
+cluster-route:
+	$(CLUSTER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO round on the routed database: threshold swaps on extracted wires, then fill.
+# The database before the round is kept beside it.
+cluster-eco:
+	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb
+	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb \
+		--swaps $(CLUSTER_RESULTS)/5_4_eco_swaps.txt --out $(CLUSTER_RESULTS)/5_2_route.odb
+	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
+
+cluster-final:
+	$(CLUSTER) clean_finish
+	$(CLUSTER) do-finish
+
+# The slice's GDS is merged in as the layout of its four instances.
+cluster-gds:
+	$(CLUSTER) do-gds
+
+cluster-routed-image:
+	TFE_IMAGE_ODB=$(CLUSTER_RESULTS)/6_final.odb TFE_IMAGE_PNG=$(CLUSTER_BUILD)/cluster_routed_full.png TFE_IMAGE_RESOLUTION=0.1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(FLOW_DIR)/scripts/route_image.tcl
+	convert $(CLUSTER_BUILD)/cluster_routed_full.png -resize 900x900 $(CLUSTER_BUILD)/cluster_routed.png
+	rm $(CLUSTER_BUILD)/cluster_routed_full.png
+
+# Floorplan, reservation, pin, layer and threshold checks on the final database.
+CLUSTER_CHECK_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
+
+cluster-check:
+	openroad -python -no_splash -exit $(FLOW_DIR)/checks/cluster_check.py --odb $(CLUSTER_CHECK_ODB) \
+		--config $(FLOW_DIR)/cluster/config.mk
 
 # The GUI draws no cell under a few pixels, so the picture is taken at 0.1 um a pixel and scaled down.
 cluster-image:
@@ -185,8 +240,8 @@ CLUSTER_CI_NETLIST = $(CLUSTER_BUILD)/results/asap7/cluster/ci/1_2_yosys.v
 # Yosys writes a black box instance with its module's default LANES, which netlist readers refuse; the
 # slices take no override, so the parameter block is dropped.
 cluster-ci:
-	$(CLUSTER) FLOW_VARIANT=ci clean_synth
-	$(CLUSTER) FLOW_VARIANT=ci $(CLUSTER_CI_NETLIST)
+	$(CLUSTER_FLOW) FLOW_VARIANT=ci clean_synth
+	$(CLUSTER_FLOW) FLOW_VARIANT=ci $(CLUSTER_CI_NETLIST)
 	perl -0pi -e 's/tfe_slice #\(\n\s*\.LANES\(32.b0*100\)\n\s*\) /tfe_slice /g' $(CLUSTER_CI_NETLIST)
 	@if grep -q 'tfe_slice #' $(CLUSTER_CI_NETLIST); then echo "cluster-ci: a slice keeps a parameter"; exit 1; fi
 	@echo "cluster netlist: $(CLUSTER_CI_NETLIST)"

@@ -57,3 +57,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      -
      - ``r04_slice_route.rst``
+   * - r05
+     - slice
+     - routed, ECO
+     - +8.19
+     - 0
+     - +9.65
+     - 0
+     - 0
+     - 9,919
+     - ``r05_slice_rebuild.rst``
+   * - r06
+     - both
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r06_mutants.rst``

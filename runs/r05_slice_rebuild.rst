@@ -101,3 +101,18 @@ injected. The flattener of the gate-level netlists names each macro instance
 which the fault package did not match. The package now reads ``.u_u_`` as
 ``.u_``, and the gate-level simulation of both netlists passes (22 of 22
 runs, ``signoff run signoff/slice.toml --only gatesim``).
+
+A repair at global route was tried for the next build. On the routed SPEF
+three nets exceed 288 ps, 90% of the limit (``net6137`` 351 ps, ``net6590``
+308 ps and ``net7768`` 301 ps at FF). The routed wires read 5% to over 25%
+worse than the global-route estimate, and upsizing does not help because the
+slew is in the wire (``net6137`` estimated at 276 ps with ``BUFx6f``, 262 ps
+with ``BUFx24``). ``make -C flow slice-grt-split`` therefore gives each of
+the three drivers a twin on the same input and halves its loads by position,
+then repairs the one S10 path that the twin's load cost (-18.84 ps to
++0.27 ps). Its detailed route was stopped by a stray kill after its first
+iteration (15,008 violations, close to the 14,984 of the build above) and was
+not run again in this session, so the signed-off slice is the unsplit
+database of the table and the slew miss stays in ``signoff/pending``. The
+step names the three drivers, so it serves only this build and is not yet
+part of ``slice-grt``.
