@@ -15,7 +15,7 @@ TEST ?= workload
 
 .PHONY: all test ci cases sim model lint \
 	slice-synth slice-place slice-gpl cluster-synth cluster-place \
-	checks scan-shift flat-timing checks-bad signoff clean
+	checks scan-shift flat-timing reset-x-final checks-bad signoff clean
 
 all: test
 
@@ -56,7 +56,7 @@ slice-synth slice-place slice-gpl cluster-synth cluster-place:
 SLICE_SIGNOFF := build/signoff/slice
 CLUSTER_SIGNOFF := build/signoff/cluster
 
-checks: scan-shift flat-timing
+checks: scan-shift flat-timing reset-x-final
 
 # The flow's own final netlists and SPEF serve as well, before sign-off has run.
 FINAL_CLUSTER_NETLIST ?= $(CLUSTER_SIGNOFF)/layout/final.v
@@ -69,6 +69,12 @@ scan-shift:
 	$(PYTHON) scripts/checks/scan_shift.py $(FINAL_SLICE_NETLIST) --top tfe_slice --work build/checks/scan_shift_slice
 	$(PYTHON) scripts/checks/scan_shift.py $(FINAL_CLUSTER_NETLIST) $(FINAL_SLICE_NETLIST) --top tfe_cluster \
 		--work build/checks/scan_shift_cluster
+
+reset-x-final:
+	$(PYTHON) scripts/checks/reset_x.py --netlist $(FINAL_SLICE_NETLIST) --top tfe_slice --control req_valid \
+		--clock clk=0.8928 --reset rst_n --work build/checks/reset_x_slice
+	$(PYTHON) scripts/checks/reset_x.py --netlist $(FINAL_CLUSTER_NETLIST) $(FINAL_SLICE_NETLIST) \
+		--work build/checks/reset_x_cluster
 
 flat-timing:
 	$(PYTHON) scripts/checks/flat_timing.py --top tfe_cluster \

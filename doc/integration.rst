@@ -34,7 +34,19 @@ Clocks and timing
   ``apb_`` 4 ns each way, scan 1.0 ns each way in shift. Inputs are driven by
   ``BUFx2_ASAP7_75t_R`` and outputs load 10 fF.
 * Every output of the cluster comes from a flop. ``quad_ready`` is registered
-  inside the slice next to its pin.
+  inside the slice next to its pin. Every output port, ``scan_out`` included,
+  has a buffer of its own at the pin.
+* ``scan_in`` and ``scan_out`` are timed for setup in shift mode only. In the
+  functional modes ``scan_en`` is low, every scan flop then takes its
+  functional input, and nothing samples ``scan_out``, so setup is not checked
+  there; hold stays checked in every mode. ``scripts/checks/scan_shift.py``
+  proves the first part on the final netlists: ``scan_in`` reaches only shift
+  inputs, and every scan flop's shift select comes from ``scan_en`` without
+  inversion.
+* The cluster's tree gives each slice's ``clk`` pin its own branch from the
+  trunk and delays the spine's tree until the middle register of every slice
+  arrives with the spine's registers. A chip-level clock must reach
+  ``clk`` with one insertion delay for the whole cluster.
 
 Bring-up sequence
 -----------------
