@@ -146,6 +146,16 @@ set_input_delay {*}$at_pclk -min 0.0 $pclk_scan_in
 set_output_delay {*}$at_pclk -max $scan_out_budget $pclk_scan_out
 set_output_delay {*}$at_pclk -min 0.0 $pclk_scan_out
 
+# The tester drives scan_in and samples scan_out only while shifting, where both are timed at 4 ns. In the
+# functional modes a chain's first flop takes its shift input only with scan_en high, and nothing outside
+# samples a chain's last flop, so setup is not checked on either there. The runs reach from the south edge to
+# the north slices, across the whole cluster. Hold stays checked. scripts/checks/scan_shift.py proves on the
+# final netlists that scan_in reaches only shift inputs and that every shift select comes from scan_en.
+if {$mode in {func bist flow}} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # RESETS
 # rst_n and presetn assert asynchronously into their reset_sync, so they have no input delay. Each is bounded
 # to one core period to the synchronizer's flops, and its hold is not checked because the synchronizer

@@ -2,9 +2,9 @@ include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
 [files]
-synth = "build/flow/cluster/results/asap7/cluster/base/1_2_yosys.v"
-odb = "build/flow/cluster/results/asap7/cluster/base/6_final.odb"
-gds = "build/flow/cluster/results/asap7/cluster/base/6_final.gds"
+synth = "build/flow/cluster/results/asap7/cluster/final/1_2_yosys.v"
+odb = "build/flow/cluster/results/asap7/cluster/final/6_final.odb"
+gds = "build/flow/cluster/results/asap7/cluster/final/6_final.gds"
 
 # MODES
 [[mode]]

@@ -7,16 +7,20 @@ export WORK_HOME = $(TFE_ROOT)/build/flow/cluster
 export FLOW_VARIANT ?= base
 
 # SOURCES
-# The slice is read as its abstract: the Liberty view gives the module, so no slice source is read.
+# The slice is read as its views (LEF, one Liberty a corner, GDS): the Liberty view gives the module, so no
+# slice source is read. SLICE_VIEWS names the folder, the routed slice's hand-off views by default, or the
+# early abstract while the slice is not yet routed.
 export VERILOG_FILES = $(TFE_ROOT)/rtl/common/tfe_pkg.sv \
 	$(filter-out %/tfe_pkg.sv,$(sort $(wildcard $(TFE_ROOT)/rtl/common/*.sv))) \
 	$(sort $(wildcard $(TFE_ROOT)/rtl/spine/*.sv))
 export SDC_FILE = $(TFE_ROOT)/constraints/cluster.sdc
 export TFE_SDC = $(SDC_FILE)
 
-SLICE_ABSTRACT ?= $(TFE_ROOT)/build/flow/slice/abstract
-export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/tfe_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/tfe_slice_slow.lib
+SLICE_VIEWS ?= $(TFE_ROOT)/build/flow/slice/views
+export TFE_SLICE_VIEWS = $(SLICE_VIEWS)
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tfe_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tfe_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/tfe_slice.gds
 
 # The CI variant synthesizes before any slice is placed, so the slice's own RTL gives its ports and its
 # body is left a black box. The netlist is the same as with the abstract. The body is still parsed, so every
@@ -28,6 +32,7 @@ export VERILOG_FILES += $(TFE_ROOT)/models/sram/sram_fault_pkg.sv \
 export SYNTH_BLACKBOXES = tfe_slice
 export ADDITIONAL_LEFS =
 export ADDITIONAL_LIBS =
+export ADDITIONAL_GDS =
 endif
 
 # STAGE SETUP
@@ -36,8 +41,8 @@ export LAYER_PARASITICS_FILE = $(TFE_ROOT)/flow/scripts/stage_setup.tcl
 # CORNERS
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/tfe_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/tfe_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tfe_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tfe_slice_fast.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
@@ -73,3 +78,31 @@ export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree builder takes the spine's 101 clock gates as macro sinks. Clusters of at most 4 gates within 20 um
+# narrowed the spread of the gated branches at SS from 100 to 80 ps. The tree's own repair is skipped: the
+# port budgets follow the tree, so cts_repair.tcl reads the constraints again first and then repairs. The
+# port buffers are checked before the tree, after its repair and before global routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+	-buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TFE_ROOT)/flow/cluster/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TFE_ROOT)/flow/cluster/cts_repair.tcl
+
+# scan_en reaches the clock gates ahead of the budgets' reference register, and a report_checks -from
+# the inputs then never ends, so the stock metrics reports are skipped.
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(TFE_ROOT)/flow/cluster/grt_setup.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(TFE_ROOT)/flow/cluster/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(TFE_ROOT)/flow/scripts/route_final_timing.tcl
+export GDS_ALLOW_EMPTY = fake.*
+
+# ECO
+# The routed repair works on extracted wires, with a few ps kept for the second extraction.
+export TFE_ECO_SETUP_MARGIN ?= 8

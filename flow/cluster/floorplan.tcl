@@ -20,6 +20,25 @@ foreach place $slice_places {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# MARGIN BLOCKAGES
+# Only M7 crosses a slice, so logic that the placer puts in the north or south margin beside a slice reaches
+# the spine through that margin alone, which the port wires already crowd. One such enable net was routed
+# 400 um around a slice. Global placement therefore keeps those margins at 20% density. The blockages are
+# dropped after it, so that port and hold buffers can still go there.
+set core [$block getCoreArea]
+set slice_low [ord::microns_to_dbu 8.6400]
+set slice_high [ord::microns_to_dbu 344.7900]
+set spine_west [ord::microns_to_dbu 114.9660]
+set spine_east [ord::microns_to_dbu 145.2060]
+foreach box [list \
+    [list [$core xMin] [$core yMin] $spine_west $slice_low] \
+    [list $spine_east [$core yMin] [$core xMax] $slice_low] \
+    [list [$core xMin] $slice_high $spine_west [$core yMax]] \
+    [list $spine_east $slice_high [$core xMax] [$core yMax]]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setMaxDensity 20
+}
+
 # PINS
 source $::env(TFE_ROOT)/flow/scripts/edge_pins.tcl
 set spine_span {114.9660 145.2060}

@@ -16,6 +16,7 @@ END_MARGIN = 8.64            # north and south edges, room for the spine's port 
 CORE_MARGIN = 1.08
 BUMP_PITCH = 100.0           # each rail
 BUMP_SIZE = 16.0
+MARGIN_DENSITY = 20          # percent, global placement in the north and south margins beside the slices
 
 
 def slice_outline(path):
@@ -100,6 +101,25 @@ def main():
         "    }",
         "    place_macro -macro_name $name -location [list $x $y] -orientation $orientation",
         "    [$block findInst $name] setPlacementStatus FIRM",
+        "}",
+        "",
+        "# MARGIN BLOCKAGES",
+        "# Only M7 crosses a slice, so logic that the placer puts in the north or south margin beside a slice reaches",
+        "# the spine through that margin alone, which the port wires already crowd. One such enable net was routed",
+        "# 400 um around a slice. Global placement therefore keeps those margins at 20% density. The blockages are",
+        "# dropped after it, so that port and hold buffers can still go there.",
+        "set core [$block getCoreArea]",
+        f"set slice_low [ord::microns_to_dbu {south:.4f}]",
+        f"set slice_high [ord::microns_to_dbu {north + height:.4f}]",
+        f"set spine_west [ord::microns_to_dbu {spine_low:.4f}]",
+        f"set spine_east [ord::microns_to_dbu {spine_high:.4f}]",
+        "foreach box [list \\",
+        "    [list [$core xMin] [$core yMin] $spine_west $slice_low] \\",
+        "    [list $spine_east [$core yMin] [$core xMax] $slice_low] \\",
+        "    [list [$core xMin] $slice_high $spine_west [$core yMax]] \\",
+        "    [list $spine_east $slice_high [$core xMax] [$core yMax]]] {",
+        "    set blockage [odb::dbBlockage_create $block {*}$box]",
+        f"    $blockage setMaxDensity {MARGIN_DENSITY}",
         "}",
         "",
         "# PINS",

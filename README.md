@@ -15,34 +15,36 @@ BIST and full scan.
 The placed cluster: four slices, left R0 and right MY, around the spine. The
 slice layouts are in `doc/slice_placed.png` and `doc/slice_routed.png`.
 
-**Status: not signed off.** The slice is routed with 0 DRC and positive slack
-at SS and FF (flow report), and its hand-off views are written. The cluster is
-placed. The cluster's clock tree and routing, a whole sign-off run at either
-level, and the mutant bar are open (see below and `signoff/pending`).
+**Status: not signed off.** The slice is routed and its whole sign-off run
+ends SIGNOFF OPEN: 27 checks pass and one is open, the slew of one routed net
+(runs/r05). The cluster is being routed on the slice's views; its figures and
+sign-off are in runs/r07 when they exist. Open items are listed below and in
+`signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS, slice routed | 892.8 ps | WNS +8.18 ps, hold +29.1 ps SS, +9.5 ps FF (flow report) | runs/r04 |
-| clock at SS, cluster placed | 892.8 ps | WNS +2.5 ps (ideal clocks, slice abstract) | runs/r03 |
+| clock, slice routed | 892.8 ps at SS | setup +8.2 ps, hold +9.6 ps (every mode and corner) | sign-off, runs/r05 |
+| slice electrical | Liberty limits | one net at 335 ps of slew at SS (351 at FF) against 320 ps | sign-off, runs/r05 |
+| slice port skew | 44.6 ps | 35.2 ps | sign-off, runs/r05 |
 | throughput | 16 lanes a cycle | 16.00 | bench `workload` |
 | quad to last L1 request | 24 cycles | 21 | bench `latency` |
 | BIST, APB start to status | 12,000 cycles | 1,379 | bench `bist` |
-| slice cells | 26,000 planned | 42,832 | runs/r01 |
-| spine cells of its own | 14,000 planned | 20,129 (23,358 placed) | runs/r03 |
-| SLVT share | 28% at each level | slice 9.9%, cluster 7.7% | runs/r02, r03 |
-| scan chain length | 800 flops | slice 548, spine 635 | runs/r02, r03 |
-| slice utilization, aspect | 54%, 1.5:1 | 53.4%, 1.501 | runs/r02 |
-| channel between slices | 12 um | 9.45 um | runs/r03 |
-| slice sign-off slack, LVS, IR drop, routing | pass, 1.0% drop | passed on the final routed slice (`--only timing,layout,decks`, partial) | runs/r04 |
-| cluster IR drop | 2.0% | not run | |
-| mutants | 85% general, 70% control | cluster 20 of 30, 18 of 20 | signoff/pending |
-| sign-off | SIGNOFF PASS at both levels | not run in whole | |
+| mutants, general and control | 26 of 30, 14 of 20 | cluster 28, 19; slice 30, 20 | runs/r06 |
+| coverage, lines and branches | 90% | passes at both levels | sign-off |
+| slice cells | 26,000 planned | 43,337 after synthesis, 51,152 routed | runs/r05 |
+| spine cells of its own | 14,000 planned | 20,129 after synthesis | runs/r01 |
+| SLVT share | 28% at each level | slice 11.1% | runs/r05 |
+| scan chain length | 800 flops | slice 548 (final netlist, `make scan-shift`) | runs/r05 |
+| slice utilization, aspect | 54%, 1.5:1 | 53.4% placed (57.3% routed), 1.501 | runs/r05 |
+| slice IR drop | sign-off limit | passes | sign-off, runs/r05 |
+| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r05 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN; cluster not run | |
 
-The bench figures come from `signoff run signoff/cluster.toml --only
-lock,design,bench,mutants` on commit c0d2fcb. The flow figures are those of
-the flow's own reports, read with each corner's SPEF.
+The bench and mutant figures come from `signoff run` on the committed
+testbench (runs/r06). The slice figures come from its whole sign-off run
+(`signoff run signoff/slice.toml`, recorded in `runs/signoff.csv`).
 
 ## Tools
 
@@ -58,9 +60,12 @@ The test command, which CI runs:
 
     make test
 
-It runs the function checks (bench and mutants) and the slice flow through
-placement side by side, then `signoff run --early` on both levels and the
-own checks, and ends with a count of passed and failed steps.
+It runs the function checks (bench, coverage and mutants) and the flows of
+both levels through placement and synthesis side by side, then `signoff run
+--early` on both levels, the four-state reset simulation of the RTL and the
+own checks on their bad inputs, and ends with a count of passed and failed
+steps. The routed results and the whole sign-off runs take hours and are not
+part of CI.
 
 Other targets:
 
@@ -71,7 +76,9 @@ Other targets:
 | `make model` | runs the two Murphi models of the request link |
 | `make -C flow slice-ci` | the slice from a clean synthesis through placement and its checks |
 | `make -C flow slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
-| `make -C flow cluster-place` | the cluster through placement (needs `slice-abstract`) |
+| `make -C flow cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds` | the cluster from placement to GDS, on the slice's views (`CLUSTER_VARIANT=final` for the signed-off build) |
+| `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
+| `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
 
 ## RTL freeze
 
