@@ -137,6 +137,18 @@ module line_merge
     end
   end
 
+  // S10 REGISTER VIEWS
+  // Icarus takes no bit select after a variable index into a packed array, so those selects read these copies.
+  logic [3:0]            slot_of [CORNERS];
+  logic [PAIR_LINES-1:0] match_of [CORNERS];
+
+  always_comb begin
+    for (int c = 0; c < CORNERS; c++) begin
+      slot_of[c] = s10_lane_slot[c];
+      match_of[c] = s10_match[c];
+    end
+  end
+
   // S11 ORDER
   logic [3:0]            order [CORNERS];              // first-seen corners before corner c
   logic [PAIR_LINES-1:0] lane_base_hot [QUAD_LANES];
@@ -150,7 +162,7 @@ module line_merge
       end
     end
     for (int c = 0; c < CORNERS; c++) begin
-      order[c] = s10_lane_base[c/4] + {2'b00, s10_lane_slot[c][3] | s10_lane_slot[c][2], s10_lane_slot[c][3] | s10_lane_slot[c][1]};
+      order[c] = s10_lane_base[c/4] + {2'b00, slot_of[c][3] | slot_of[c][2], slot_of[c][3] | slot_of[c][1]};
     end
     for (int c = 0; c < CORNERS; c++) begin
       corner_index[c] = order[s10_first_corner[c]];
@@ -172,7 +184,7 @@ module line_merge
       unique_line[k] = '0;
       for (int c = k; c < CORNERS; c++) begin
         for (int i = 0; i <= k && i < 4; i++) begin
-          unique_select[k][c] = unique_select[k][c] | (s10_lane_slot[c][i] & lane_base_hot[c/4][k-i]);
+          unique_select[k][c] = unique_select[k][c] | (slot_of[c][i] & lane_base_hot[c/4][k-i]);
         end
         unique_line[k] = unique_line[k] | (s10_lines[c] & {LINE_BITS{unique_select[k][c]}});
       end
@@ -294,7 +306,7 @@ module line_merge
       corner_buffered[c] = |s10_match[c];
       corner_position[c] = '0;
       for (int j = 0; j < PAIR_LINES; j++) begin
-        corner_position[c] = corner_position[c] | (3'(j) & {3{s10_match[c][j]}});
+        corner_position[c] = corner_position[c] | (3'(j) & {3{match_of[c][j]}});
       end
     end
     for (int k = 0; k < PAIR_LINES; k++) begin
@@ -407,6 +419,7 @@ module line_merge
   // The union index of an eye-1 corner is built per corner, so the new-line bits meet one small
   // count each instead of a shared count with a wide fan-out.
   logic [4:0]                 free_count;
+  logic [3:0]                 index_of [CORNERS];
   logic [4:0]                 new_before [CORNERS];     // new lines ahead of the corner's line
   logic [3:0]                 issue_index [CORNERS];
   logic [LANE_FIELD_BITS-1:0] lane_word [QUAD_LANES];
@@ -423,13 +436,14 @@ module line_merge
 
   always_comb begin
     for (int c = 0; c < CORNERS; c++) begin
-      new_before[c] = count_ones(entry_new & 8'((9'd1 << entry_index[c][2:0]) - 9'd1));
+      index_of[c] = entry_index[c];
+      new_before[c] = count_ones(entry_new & 8'((9'd1 << index_of[c][2:0]) - 9'd1));
       if (!entry_second) begin
-        issue_index[c] = entry_index[c];
-      end else if (entry_new[entry_index[c][2:0]]) begin
+        issue_index[c] = index_of[c];
+      end else if (entry_new[index_of[c][2:0]]) begin
         issue_index[c] = entry_pair_count + new_before[c][3:0];
       end else begin
-        issue_index[c] = {1'b0, entry_position[entry_index[c][2:0]]};
+        issue_index[c] = {1'b0, entry_position[index_of[c][2:0]]};
       end
     end
     for (int l = 0; l < QUAD_LANES; l++) begin

@@ -106,15 +106,20 @@ levels.
 
 ## Open
 
-- The cluster's clock tree, routing and GDS are not built, so the cluster has
-  no sign-off run, and flat timing, cluster IR drop and the scan shift of the
-  final netlists are not measured.
-- A whole sign-off run of the routed slice did not finish. Its misses before
-  the ECO are listed in `signoff/pending` (port skew at the FIFO read-address
-  registers, unbuffered `scan_out` ports, gate-level simulation of the final
-  netlist, register naming of `line_merge`'s 2-D arrays against the RTL).
-- Mutants: 20 of 30 caught in the general draw (26 needed). The survivors
-  need better tests and new vectors.
+- Slice electrical: one routed net (`net6137`, 35 loads over 125 um) reaches
+  335 ps of slew at SS and 351 ps at FF against 320 ps. A driver split at
+  global route for it and two more long nets is scripted (`make -C flow
+  slice-grt-split`) but its detailed route was not completed (runs/r05).
+- The slice's hold at FF is +9.6 ps, under the flow's 15 ps margin that was
+  meant to cover flat timing at the cluster.
+- The cluster: see runs/r07 for how far its routing and sign-off got. Its
+  placed and global-routed timing misses are clock-gate enables fed straight
+  from the `filt_ready` and `l1_gnt` ports, whose gates are clocked about
+  190 ps ahead of the registers.
+- Four of 20,678 compare points of the slice's `rtl` check rest on 20,000
+  random cycles rather than a proof (`u_line_merge.s10_lane_slot`).
+- Mutant survivors that no input reaches are listed with their reasons in
+  runs/r06.
 - `LANES` is 4 and only 4 is implemented. The slice and the spine are larger
   than planned (runs/r01).
 - The shader core sends the full-resolution tile index, which indexes the
