@@ -77,3 +77,13 @@ One row per run that decided something. Slack is at SS in ps against the
      -
      -
      - ``r06_mutants.rst``
+   * - r07
+     - cluster
+     - global route
+     - -12.0
+     - -23.1
+     - +10.0
+     - 0
+     -
+     - 5,151
+     - ``r07_cluster_route.rst``

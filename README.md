@@ -88,6 +88,16 @@ its commit message names that reason. From the freeze on, CI also runs the
 coverage check (90% of lines and branches over all bench runs) at both
 levels.
 
+Changes since the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| de28eb3 | the fault package of the macro models finds macros in a flattened gate-level netlist | gate-level `bist_fault` read `BIST_FAIL` as 0 on both netlists |
+| 009b5f0 | `line_merge` reads element-then-bit selects of its packed registers through unpacked copies | the four-state reset simulation stopped, since Icarus refuses those selects |
+
+Neither changes the logic. The slice's `equiv` and `rtl` checks compare its
+netlist, synthesized before 009b5f0, with the RTL after it.
+
 ## Layout of the repository
 
 | folder | contents |
