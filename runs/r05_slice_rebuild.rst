@@ -116,3 +116,24 @@ not run again in this session, so the signed-off slice is the unsplit
 database of the table and the slew miss stays in ``signoff/pending``. The
 step names the three drivers, so it serves only this build and is not yet
 part of ``slice-grt``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/slice.toml -j 8`` on this database and the RTL of
+009b5f0 ended::
+
+    OPEN  electrical   10 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF OPEN slice (not signed off): 27 passed; open: electrical
+
+Its figures are recorded in ``runs/signoff.csv``: setup slack 8.2 ps, hold
+slack 9.6 ps, 43,337 cells after synthesis, 7,079 um2 of cell area,
+323,991 um of wire and 40.4 mW at the typical corner with the bench's
+workload. The ``rtl`` check rests 4 of its 20,678 compare points
+(``u_line_merge.s10_lane_slot``) on 20,000 random cycles rather than a proof.
