@@ -17,8 +17,9 @@ slice layouts are in `doc/slice_placed.png` and `doc/slice_routed.png`.
 
 **Status: not signed off.** The slice is routed and its whole sign-off run
 ends SIGNOFF OPEN: 27 checks pass and one is open, the slew of one routed net
-(runs/r05). The cluster is being routed on the slice's views; its figures and
-sign-off are in runs/r07 when they exist. Open items are listed below and in
+(runs/r05). The cluster has its clock tree and global route, and its
+detailed route was running when this was written (runs/r07); it has no GDS
+and no sign-off run yet. Open items are listed below and in
 `signoff/pending`.
 
 ## Targets
@@ -40,7 +41,9 @@ sign-off are in runs/r07 when they exist. Open items are listed below and in
 | slice utilization, aspect | 54%, 1.5:1 | 53.4% placed (57.3% routed), 1.501 | runs/r05 |
 | slice IR drop | sign-off limit | passes | sign-off, runs/r05 |
 | slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r05 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN; cluster not run | |
+| clock, cluster | 892.8 ps at SS | -12.0 ps at global route (2 endpoints), hold +10.0 ps | runs/r07 |
+| SLVT share, cluster | 28% | 6.4% at global route | runs/r07 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN; cluster not run | runs/r05 |
 
 The bench and mutant figures come from `signoff run` on the committed
 testbench (runs/r06). The slice figures come from its whole sign-off run
@@ -76,7 +79,7 @@ Other targets:
 | `make model` | runs the two Murphi models of the request link |
 | `make -C flow slice-ci` | the slice from a clean synthesis through placement and its checks |
 | `make -C flow slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
-| `make -C flow cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds` | the cluster from placement to GDS, on the slice's views (`CLUSTER_VARIANT=final` for the signed-off build) |
+| `make -C flow cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds` | the cluster from placement to GDS, on the slice's views (`CLUSTER_VARIANT=final` for the build of runs/r07) |
 | `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
 
