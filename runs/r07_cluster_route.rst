@@ -82,4 +82,25 @@ the r04 views.
 The final pass's detailed route was lost in its seventh iteration, with 2
 violations left, when the session that had started it ended. It was started
 again from the same global route on 14 threads
-(``make -C flow cluster-route CLUSTER_VARIANT=final``).
+(``make -C flow cluster-route CLUSTER_VARIANT=final``) and repeated the first
+run's counts exactly: 12,131 / 1,962 / 1,236 / 57 / 6 / 6 / 2 / 2 after
+iterations 0 to 7, in 46 minutes. Two violations were still left in its
+stubborn-tile iterations when this record was written, so the cluster has no
+routed database, final report or GDS yet, and its routed timing, DRC, IR drop,
+flat timing, scan shift and sign-off are not measured.
+
+Open from this run:
+
+* The worst setup endpoints after the tree and at global route are clock-gate
+  enables driven straight from the ``filt_ready`` and ``l1_gnt`` ports through
+  two or three gates. Each gate sits at the head of its branch, about 190 ps
+  ahead of the registers' mean, and needs 80 to 96 ps of setup, so the 400 ps
+  input budget leaves these enables 12 to 52 ps short after the tree. The
+  cells are already SLVT. Registering those inputs before they reach a gate
+  enable would remove the paths, at the cost of an RTL change and a new
+  synthesis.
+* After the tree, 73 of 1,495 port-path registers lay more than 44.6 ps from
+  their mean at SS (-49.1 to +41.6 ps), none at FF, so sign-off's port-skew
+  item is likely to fail.
+* No hold repair after routing is scripted at this level; ``cluster-eco``
+  swaps thresholds only.

@@ -18,8 +18,8 @@ slice layouts are in `doc/slice_placed.png` and `doc/slice_routed.png`.
 **Status: not signed off.** The slice is routed and its whole sign-off run
 ends SIGNOFF OPEN: 27 checks pass and one is open, the slew of one routed net
 (runs/r05). The cluster has its clock tree and global route, and its
-detailed route was running when this was written (runs/r07); it has no GDS
-and no sign-off run yet. Open items are listed below and in
+detailed route was down to 2 violations but not finished (runs/r07); it has
+no GDS and no sign-off run yet. Open items are listed below and in
 `signoff/pending`.
 
 ## Targets
@@ -125,10 +125,16 @@ netlist, synthesized before 009b5f0, with the RTL after it.
   slice-grt-split`) but its detailed route was not completed (runs/r05).
 - The slice's hold at FF is +9.6 ps, under the flow's 15 ps margin that was
   meant to cover flat timing at the cluster.
-- The cluster: see runs/r07 for how far its routing and sign-off got. Its
-  placed and global-routed timing misses are clock-gate enables fed straight
-  from the `filt_ready` and `l1_gnt` ports, whose gates are clocked about
-  190 ps ahead of the registers.
+- The cluster's detailed route, final report, GDS and whole sign-off run,
+  and with them cluster IR drop, flat timing across the levels and the scan
+  shift of the cluster's final netlist, are not done (runs/r07). The
+  targets `make -C flow cluster-route cluster-final cluster-gds
+  CLUSTER_VARIANT=final`, then `signoff run signoff/cluster.toml` and `make
+  checks`, take it there.
+- The cluster's timing misses at global route are clock-gate enables fed
+  straight from the `filt_ready` and `l1_gnt` ports, whose gates are clocked
+  about 190 ps ahead of the registers. Port skew after the tree was over the
+  limit on 73 of 1,495 registers at SS.
 - Four of 20,678 compare points of the slice's `rtl` check rest on 20,000
   random cycles rather than a proof (`u_line_merge.s10_lane_slot`).
 - Mutant survivors that no input reaches are listed with their reasons in
