@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean slice-cts slice-grt slice-grt-split slice-route slice-eco slice-final slice-gds slice-views slice-routed-image
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-routed-image
 
 slice-synth:
 	$(SLICE) synth
@@ -81,13 +81,6 @@ slice-cts:
 slice-grt:
 	$(SLICE) clean_route
 	$(SLICE) do-5_1_grt
-
-# Three long nets of the r05 slice came out over the slew limit once routed. This step splits their drivers
-# at global route; it names them, so it serves only that build and is not yet part of slice-grt.
-slice-grt-split:
-	mv $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt_before_split.odb
-	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/grt_split.tcl RUN_LOG_NAME_STEM=5_1_grt_split
-	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/grt_split_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_split_repair
 
 # Detailed route with antenna repair, then filler cells.
 slice-route:

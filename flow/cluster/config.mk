@@ -78,6 +78,9 @@ export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# Design repair keeps slew 20% under the limit, as in the slice, whose long nets rose by up to 17% from
+# global-route wires to routed ones (r05).
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The tree builder takes the spine's 101 clock gates as macro sinks. Clusters of at most 4 gates within 20 um

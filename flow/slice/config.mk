@@ -60,6 +60,9 @@ export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+# Design repair keeps slew 20% under the limit: in the r05 slice, three long nets read under 300 ps on
+# global-route wires and 300 to 351 ps once routed (limit 320).
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The tree builder takes the 50 clock gates as macro sinks and pads the free-running registers with delay
