@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-routed-image
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-grt-views slice-routed-image
 
 slice-synth:
 	$(SLICE) synth
@@ -81,6 +81,8 @@ slice-cts:
 slice-grt:
 	$(SLICE) clean_route
 	$(SLICE) do-5_1_grt
+	mkdir -p $(SLICE_BUILD)/grt_keep
+	cp $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_BUILD)/grt_keep/
 
 # Detailed route with antenna repair, then filler cells.
 slice-route:
@@ -114,6 +116,16 @@ slice-views:
 	done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/tfe_slice.v
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tfe_slice.gds
+
+# Timing views on the global-route wires (5_1_grt), so that the cluster's clock tree can start while the slice
+# is detailed-routed; each corner in its own session.
+slice-grt-views:
+	mkdir -p $(SLICE_BUILD)/grt_views
+	for corner in slow typical fast; do \
+		TFE_CORNER=$$corner TFE_VIEWS_ODB=$(SLICE_BUILD)/grt_keep/5_1_grt.odb TFE_VIEWS_DIR=$(SLICE_BUILD)/grt_views \
+			TFE_SDC=$(ROOT)/constraints/slice.sdc \
+			$(OPENROAD) -log $(SLICE_BUILD)/grt_views/$$corner.log $(FLOW_DIR)/scripts/grt_views.tcl || exit 1; \
+	done
 
 slice-routed-image:
 	TFE_IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb TFE_IMAGE_PNG=$(SLICE_BUILD)/slice_routed.png TFE_IMAGE_RESOLUTION=0.15 \

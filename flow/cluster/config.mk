@@ -100,6 +100,9 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(TFE_ROOT)/flow/cluster/grt_setup.tcl
+# In r07 the detailed route reached 2 violations at its seventh iteration and kept them through the stubborn
+# iterations after it. The route stops at iteration 24, and what is left is mended on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(TFE_ROOT)/flow/cluster/final_layers.tcl
