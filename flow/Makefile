@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-grt-views slice-routed-image
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-grt-views slice-routed-image slice-check-final
 
 slice-synth:
 	$(SLICE) synth
@@ -133,7 +133,11 @@ slice-routed-image:
 
 slice-check:
 	openroad -python -no_splash -exit $(FLOW_DIR)/checks/floorplan_check.py --odb $(TFE_CHECK_ODB) \
-		--config $(FLOW_DIR)/slice/config.mk --scan $(SLICE_BUILD)/scan_chains.txt
+		--config $(FLOW_DIR)/slice/config.mk --scan $(SLICE_BUILD)/scan_chains.txt $(CHECK_ARGS)
+
+# The floorplan checks on the routed slice
+slice-check-final:
+	$(MAKE) -f $(FLOW_DIR)/Makefile slice-check TFE_CHECK_ODB=$(SLICE_RESULTS)/6_final.odb CHECK_ARGS=--routed
 
 # Early abstract for the cluster: LEF and one Liberty per corner, each corner in its own session.
 slice-abstract:

@@ -64,6 +64,9 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True, help="the level's ORFS config.mk")
     parser.add_argument("--scan", help="chain record written by the stitching step")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed database: filler and decap cells are left out of the utilization, which is "
+                             "then reported against the floorplan target but judged only on the placed design")
     args = parser.parse_args()
 
     block = load(args)
@@ -82,10 +85,15 @@ def main():
     cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 
     # UTILIZATION AND ASPECT
-    used = sum(area(outline(inst)) for inst in insts)
+    filler = ("FILLER", "DECAP")
+    used = sum(area(outline(inst)) for inst in insts if not inst.getMaster().getName().startswith(filler))
     utilization = used / area(core)
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-          f"utilization {utilization:.1%} (cells, taps and macros over the core)")
+    if args.routed:
+        print(f"info  utilization {utilization:.1%} routed (cells, taps and macros over the core, fill left out); "
+              f"the {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%} window is judged on the placed design")
+    else:
+        check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+              f"utilization {utilization:.1%} (cells, taps and macros over the core)")
     aspect = (core[3] - core[1]) / (core[2] - core[0])
     check(ASPECT[0] <= aspect <= ASPECT[1], f"aspect {aspect:.3f} (height over width, long edge on the spine)")
 
