@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-grt-views slice-routed-image slice-check-final
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-final slice-gds slice-views slice-grt-views slice-routed-image slice-check-final
 
 slice-synth:
 	$(SLICE) synth
@@ -95,6 +95,14 @@ slice-eco:
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(SLICE_RESULTS)/5_2_route_before_eco.odb \
 		--swaps $(SLICE_RESULTS)/5_4_eco_swaps.txt --out $(SLICE_RESULTS)/5_2_route.odb
+	$(SLICE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Port-skew round on the routed database: clock buffers above late port registers go to SLVT.
+slice-skew-eco:
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_before_skew_eco.odb
+	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_skew_eco.tcl RUN_LOG_NAME_STEM=5_5_skew_eco
+	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(SLICE_RESULTS)/5_2_route_before_skew_eco.odb \
+		--swaps $(SLICE_RESULTS)/5_5_skew_eco_swaps.txt --out $(SLICE_RESULTS)/5_2_route.odb
 	$(SLICE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 slice-final:
