@@ -1,0 +1,123 @@
+r08: both levels rebuilt from synthesis to GDS, with sign-off at both
+=====================================================================
+
+Every result of r05 and r07 was on a machine that was replaced, so both
+levels were built again from the committed files (RTL 009b5f0, flow at
+2c9e603 and later), to GDS, and signed off. Two changes went in first:
+
+* ``SLEW_MARGIN = 20`` at both levels: design repair keeps slew 20% under
+  the Liberty limit. In r05 three long slice nets read under 300 ps on
+  global-route wires and 300 to 351 ps once routed (limit 320 ps). The
+  named driver split of r05 (``slice-grt-split``) served only that build and
+  was removed.
+* The cluster's detailed route stops at iteration 24
+  (``DETAILED_ROUTE_END_ITERATION``); in r07 it kept 2 violations through its
+  stubborn iterations.
+
+To let the cluster start before the slice was routed, the cluster was placed
+on the slice's early abstract (``make -C flow slice-abstract``, from the
+placed slice) and its clock tree was built on timing views written from the
+slice's global route (``make -C flow slice-grt-views``). The LEF of the
+placed abstract, the global-route views and the routed hand-off views are
+identical (``diff``), so the cluster's database needed no new slice master.
+The routed views replaced the global-route ones before the cluster's final
+report and sign-off.
+
+Slice
+-----
+
+``make -C flow slice-synth slice-floorplan slice-place slice-cts slice-grt
+slice-route slice-eco slice-final slice-gds slice-views``, 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS
+     - hold WNS
+     - notes
+   * - synthesis
+     -
+     -
+     - 43,195 cells
+   * - placement (ideal clocks, ``make -C flow slice-timing``)
+     - +4.55 ps / 0
+     - +11.5 ps SS, -0.07 ps FF
+     - utilization 53.6%, aspect 1.501; slew repair 16 buffers on 6 nets; 524 hold buffers
+   * - clock tree and repair
+     - before repair -126.4 ps; after 0 TNS
+     - +14.6 ps FF
+     - 5,565 hold buffers; port registers -19.5 to +51.2 ps about the mean at SS (3 over 44.6)
+   * - global route and repair
+     - +1.12 ps / 0
+     - +15.0 ps FF
+     - no overflow, 414,952 um; 8 slew nets (14 buffers), 255 hold buffers
+   * - detailed route, extracted
+     - -19.22 ps / -193 ps
+     - +7.77 ps
+     - 14,224 / 2,117 / 1,674 / 47 / 11 / 11 / 0 violations, 94 min
+   * - threshold-swap ECO
+     - +8.26 ps / 0
+     - +7.77 ps FF
+     - 71 cells to a faster threshold, wires untouched
+
+The detailed route took 94 minutes on 8 threads, against 46 in r05, with
+more violations in its first iteration (14,224 against 14,984 in r05's
+split trial); both figures are from this machine only.
+
+The first whole sign-off run on this database (``signoff run
+signoff/slice.toml -j 6``) ended::
+
+    FAIL  clocks       13 of 15 items passed
+            fail port_skew/func/SS/clk: 0.047565 ns (at most 0.04464), u_collar_map0.pin_enable$_SDFF_PN0_/CLK at 0.3554, mean 0.3079; 3 of 762 port registers over
+            fail port_skew/bist/SS/clk: (the same)
+    SIGNOFF FAIL slice (not signed off): 27 passed; failed: clocks
+
+Electrical passed (19 of 19): the slew margin removed r05's miss, so its row
+left ``signoff/pending``. Slack passed 54 of 54 (setup +8.26 ps, hold
++8.95 ps), gatesim 22 of 22, drc, lvs, equiv, rtl, mutants and coverage too.
+
+The three late port registers are the ``pin_enable`` flops of both rate-map
+collars, alone on ``clknet_leaf_18_clk_regs`` with a dummy load of the tree
+builder (+47.6 ps), and ``u_collar_fifo0.g_fifo_bank.pin_read_address[6]``
+on a gated branch (+45.2 ps). The flow's own report after the tree had
+already shown the first two at +51.2 ps. A post-tree move of late
+free-running registers onto other leaves within 25 to 80 um was tried on the
+placed tree and dropped: the estimate ignored the added load and wire, and
+the spread grew to +59.8 ps.
+
+``make -C flow slice-skew-eco`` (``flow/scripts/route_skew_eco.tcl``) works
+on the routed, extracted database: it swaps the clock buffer nearest a late
+port register to SLVT, one a branch a round, until every port register lies
+within 90% of the limit. Three swaps (``clkbuf_leaf_18_clk_regs``,
+``clkbuf_1_1__f_...read_address_clk``, ``clkbuf_0_...read_address_clk``)
+took the spread at SS from -23.0 to +47.6 ps to -22.9 to +39.1 ps, with
+setup +8.26 ps and hold +7.77 ps in the flow's report unchanged. The
+flavours share one layout, so no wire changed.
+
+Cluster
+-------
+
+``make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts
+cluster-grt cluster-route cluster-final cluster-gds CLUSTER_VARIANT=final``,
+6 threads to global route and 10 for the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS
+     - hold WNS
+     - notes
+   * - placement (ideal clocks, flow mode)
+     - -3.65 ps / -85.9 ps, 66 endpoints
+     -
+     - all on clock-gate SE pins from ``scan_en``, timed only in shift
+   * - clock tree and repair
+     - before repair -198.4 ps; after -19.1 / -21.7 ps, 3 endpoints
+     - +9.0 ps
+     - clock-gate enables; 6,629 hold buffers; slices' middle register -8.6 to +1.6 ps from the spine's mean
+   * - global route and repair
+     - +0.59 ps / 0
+     - +10.0 ps
+     - no overflow, 498,450 um; 541 hold buffers
