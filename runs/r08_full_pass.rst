@@ -121,3 +121,62 @@ cluster-grt cluster-route cluster-final cluster-gds CLUSTER_VARIANT=final``,
      - +0.59 ps / 0
      - +10.0 ps
      - no overflow, 498,450 um; 541 hold buffers
+   * - detailed route, flow's final report
+     - -29.88 / -2,481.6 ps
+     - -9.93 ps FF, -7.46 ps SS
+     - 12,648 / 2,072 / 1,284 / 43 / 6 / 3 / 3 / 0 violations, 139 min on 10 threads
+   * - threshold-swap ECO (``cluster-eco``)
+     - -20.36 / -20.36 ps, 1 endpoint
+     - -9.93 ps FF, -7.46 ps SS
+     - 141 cells to a faster threshold, wires untouched; 32,150 own cells, SLVT 6.7%
+
+Synthesis gave 20,133 cells with the four slices. The detailed route ended
+with no violation at its eighth iteration, so the stop at iteration 24 was
+not reached.
+
+Setup. The worst path at global route had +0.59 ps; after routing the spine
+read -29.9 ps with 2.5 ns of TNS, mostly crossbar paths whose launch flops sit
+behind clock gates clocked about 210 ps after the free-running capture
+registers (``u_l1_crossbar.g_port[5].u_queue.head_data[14]`` to
+``u_l1_crossbar.req_credit[0]``, with an ``AO21x1`` driving 10.6 fF at
+171 ps of slew). The threshold-swap round cleared all but the clock-gate
+enable of ``u_lane_output.g_slice[3].u_queue.u_head_gate``, the same kind of
+miss that r07 found: an enable fed from the ``filt_ready`` port through gates
+that are already SLVT, on a gate clocked at the head of its branch.
+
+Hold. Eight lane-data queue entries of slice 0 miss hold by up to 9.9 ps at
+FF and 7.5 ps at SS. The spine's tree was built on the slices' global-route
+views, whose registers sit 13 to 21 ps (SS) and 9 to 15 ps (FF) later than
+the routed slice's (``max_clock_tree_path`` 341.3 against 320.0 ps at SS,
+210.8 against 196.0 ps at FF), so the slices launch earlier than the spine's
+hold repair allowed for. No hold round on the routed database is scripted at
+this level.
+
+Port skew. The flow's routed report reads 407 of 1,496 spine port registers
+beyond 44.6 ps of the mean at SS (-75.8 to +58.6 ps) and 130 at FF. After the
+tree it was 348 at SS and none at FF. No port-skew round is scripted at this
+level; the slice's one swaps clock buffers toward SLVT, which cannot make
+branches later, and here both early and late registers are out.
+
+Electrical. Five nets exceed 320 ps of slew at SS in the flow's report, the
+worst ``_16950_/Y`` at 358.8 ps and the input buffer ``input1185`` at
+356.2 ps, despite the 20% margin at global route.
+
+Own checks on the routed cluster
+--------------------------------
+
+* ``make -C flow cluster-check CLUSTER_VARIANT=final`` on ``6_final.odb``:
+  PASSED. Channels 9.45 um (limit 12), slices R0 on the west and MY on the
+  east, 1,841 reserved M6 tracks obstructed and free of top-level metal,
+  ports on their planned edges, signal routing up to M7, straps on M8 and
+  M9, SLVT 6.7% of 32,150 own cells.
+* ``scripts/checks/scan_shift.py`` on the cluster's ``6_final.v`` (before
+  the threshold-swap round; the swaps change no connection) with the slice's
+  final netlist: PASS, 60 chains, 33,628 flops, longest 637, shift isolated
+  by ``scan_en``; the four reset-synchronizer flops are off the chains.
+* ``scripts/checks/reset_x.py`` on the same netlists: PASS, 18 control bits
+  known after reset.
+* Slice, on sign-off's final netlist: scan shift PASS (12 chains, 547 to 548
+  flops), four-state reset PASS (7 control bits), ``make -C flow
+  slice-check-final`` PASSED (SLVT 11.2%, 851 reserved M6 tracks, routing to
+  M6, utilization 57.5% routed without fill; 53.6% and aspect 1.501 placed).
