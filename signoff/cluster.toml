@@ -39,6 +39,44 @@ lib = { slow = "build/flow/slice/views/tfe_slice_slow.lib", typical = "build/flo
 name = "fakeregfile_128x64"
 model = ["models/sram/sram_fault_pkg.sv", "models/sram/fakeregfile_128x64.sv"]
 
+# CROSSINGS
+# pclk and clk are asynchronous (Quahog-TFE plan, Clocking): every crossing is a four-phase level handshake
+# through a two-flop synchronizer, with the data held until acknowledged.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.bist_request", "u_apb_registers.core_reset_ack", "u_apb_registers.load_address", "u_apb_registers.load_request", "u_bist_scheduler.run_done", "u_bist_scheduler.start_ack", "u_map_loader.command_ack", "u_reset_flag.flag"]
+reason = "request, acknowledge and flag levels of the four-phase handshakes between pclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_sync_apb.stage"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.load_target", "u_apb_registers.load_mask", "u_apb_registers.g_data[*].word"]
+to = ["u_map_loader.held_target", "u_map_loader.held_mask", "u_map_loader.held_data"]
+reason = "load command data, held in the APB registers from load_request until command_ack; the loader takes it once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_scheduler.run_fail"]
+to = ["u_apb_registers.bist_fail"]
+reason = "BIST result, held in the core until the APB side has seen the synchronized run_done"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data, untimed in func and bist; it reaches only the scan inputs of each slice chain's first flop, selected only with scan_en = 1 (scripts/checks/scan_shift.py proves that scan_in reaches only shift inputs)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
