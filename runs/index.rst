@@ -87,3 +87,23 @@ One row per run that decided something. Slack is at SS in ps against the
      -
      - 5,151
      - ``r07_cluster_route.rst``
+   * - r08
+     - slice
+     - signed off (routed, ECOs)
+     - +8.26
+     - 0
+     - +8.95
+     - 0
+     - 0
+     - 7,045
+     - ``r08_full_pass.rst``
+   * - r08
+     - cluster
+     - routed, ECO, sign-off run
+     - -20.4
+     - -20.4
+     - -9.9
+     - 0
+     - 0 (router)
+     - 5,153
+     - ``r08_full_pass.rst``

@@ -180,3 +180,62 @@ Own checks on the routed cluster
   flops), four-state reset PASS (7 control bits), ``make -C flow
   slice-check-final`` PASSED (SLVT 11.2%, 851 reserved M6 tracks, routing to
   M6, utilization 57.5% routed without fill; 53.6% and aspect 1.501 placed).
+
+Flat timing across the levels
+-----------------------------
+
+``make flat-timing`` with the cluster's routed ``6_final.v`` and
+``6_final.spef`` (after the threshold-swap round) and the slice's sign-off
+netlist and SPEF under each of the four instances, one ``sta`` session per
+mode and corner::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  (ns)
+      func   SS         0.0020     0.0000    -0.0259    -0.4371
+      func   FF              -          -    -0.0191    -2.2501
+      bist   SS         0.0017     0.0000    -0.0259    -0.4371
+      bist   FF              -          -    -0.0191    -2.2501
+      shift  SS         2.2042     0.0000     0.0314     0.0000
+      shift  FF              -          -     0.0010     0.0000
+      note: 2616 drivers without load and without parasitics left out
+    flat_timing FAIL tfe_cluster: 4 problems in 6 sessions; worst setup 0.0017 ns (bist SS), worst hold -0.0259 ns (func SS)
+
+Setup is met flat in every mode, the clock-gate enable that sign-off reads
+at -17.9 ps on the slices' Liberty views included (+2.0 ps flat). Hold is
+not: the worst paths run from slice 0's ``u_latency_fifo.lane_data`` and
+``u_request_queue.port0_line`` registers into the spine's lane-data queue
+(``u_lane_output.g_slice[0].u_queue.g_entry[*].entry``), -25.9 ps at SS
+against -7.5 ps in sign-off's reading on the slice's Liberty views. The
+views' reading of these paths is 18 ps more optimistic at SS; the cause of
+that difference was not traced in this run. Both readings point the same
+way: slice 0 launches too early for the spine's lane-data queue, and the
+spine's hold repair, made against the global-route views, left too little
+margin. Only slice 0 appears among the worst paths; the others were not
+listed one by one.
+
+Cluster sign-off
+----------------
+
+``signoff run signoff/cluster.toml -j 12 --record`` on the routed database
+after the threshold-swap round, with the routed slice's views (a first
+whole run was stopped after its crossings check failed with 348 unlisted
+crossings; the entries were then written and ``--only crossings`` passed
+10 of 10 items before this run)::
+
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.7461 % (at most 2), 40.2 mV at u_slice2 (60.183, 89.552)
+            fail drop/VSS: 6.8969 % (at most 2), 48.3 mV at u_slice3 (199.989, 89.552)
+    FAIL  drc          3 of 4 items passed
+            fail rule/M9.W.5: 7 of 'Max. width of M9 : 2000nm' at (130.09, 126.72) in tfe_cluster, ...
+    OPEN  slack        43 of 54 items passed   (setup -17.9 ps at filt_ready[3] to a clock-gate enable; hold -9.9 ps FF, -7.5 ps SS, -4.5 ps TT)
+    OPEN  electrical   16 of 19 items passed   (five pins over 320 ps at SS, worst _16950_/Y 358.8 ps)
+    OPEN  clocks       18 of 24 items passed   (port skew 75.8 ps SS, 61.0 TT, 52.4 FF; 72, 50 and 28 of 1,144 port registers over)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL cluster (not signed off): 24 passed; failed: ir, drc; open: slack, clocks, electrical
+
+Lock, placement, size, structure, design, grid, crossings, macros,
+parasitics, equiv, corners, bench, coverage, gatesim, power, routing,
+mutants, lvs, rtl, exceptions, constrained, sdc, levels and goals passed.
+Figures (``runs/signoff.csv``): 20,129 cells after synthesis, 5,152.6 um2 of
+cell area, 432,870 um of wire, 166.5 mW at TT with the bench's workload.
+Rows for the ir and drc misses were added to ``signoff/pending`` after the
+run, so the recorded verdict stays FAIL.

@@ -1,4 +1,21 @@
 name,figure,value
+cluster,bench_bist_cycles,1379
+cluster,bench_cycles,338
+cluster,bench_lanes_per_cycle,16
+cluster,bench_quad_latency_cycles,21
+cluster,cell_area_um2,5152.6
+cluster,core_area_um2,90631.9
+cluster,die_area_um2,91952.6
+cluster,excepted_endpoints,3582
+cluster,exceptions,14
+cluster,hold_slack_ns,-0.009929
+cluster,max_delays_ns,4.8928
+cluster,period_ns,0.8928
+cluster,power_mw,166.527
+cluster,setup_slack_ns,-0.017933
+cluster,synth_cells,20129
+cluster,timed_endpoints,52063
+cluster,wire_length_um,432874
 slice,bench_bist_cycles,1379
 slice,bench_cycles,338
 slice,bench_lanes_per_cycle,16

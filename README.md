@@ -10,44 +10,55 @@ queues, the APB registers, the table loader and the BIST scheduler. The
 design is SystemVerilog in ASAP7 at 1.12 GHz, with 20 SRAM macros, memory
 BIST and full scan.
 
-<img src="doc/cluster_placed.png" width="180" alt="placed cluster">
+<img src="doc/cluster_routed.png" width="180" alt="routed cluster">
 
-The placed cluster: four slices, left R0 and right MY, around the spine. The
-slice layouts are in `doc/slice_placed.png` and `doc/slice_routed.png`.
+The routed cluster of runs/r08: four slices, left R0 and right MY, around the
+spine (`make -C flow cluster-routed-image`). The slice layouts are in
+`doc/slice_placed.png` and `doc/slice_routed.png`.
 
-**Status: not signed off.** The slice is routed and its whole sign-off run
-ends SIGNOFF OPEN: 27 checks pass and one is open, the slew of one routed net
-(runs/r05). The cluster has its clock tree and global route, and its
-detailed route was down to 2 violations but not finished (runs/r07); it has
-no GDS and no sign-off run yet. Open items are listed below and in
-`signoff/pending`.
+**Status: the slice is signed off; the cluster is not.** The slice was
+rebuilt from synthesis to GDS and its whole sign-off run ends SIGNOFF PASS
+(runs/r08). The cluster's state is given in the table and under Open.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slice routed | 892.8 ps at SS | setup +8.2 ps, hold +9.6 ps (every mode and corner) | sign-off, runs/r05 |
-| slice electrical | Liberty limits | one net at 335 ps of slew at SS (351 at FF) against 320 ps | sign-off, runs/r05 |
-| slice port skew | 44.6 ps | 35.2 ps | sign-off, runs/r05 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/slice.toml --record`, runs/r08 |
+| clock, slice routed | 892.8 ps at SS | setup +8.26 ps, hold +8.95 ps (every mode and corner) | sign-off, runs/r08 |
+| slice electrical | Liberty limits | 19 of 19 items pass | sign-off, runs/r08 |
+| slice port skew | 44.6 ps | within the limit (flow: -22.9 to +39.1 ps at SS) | sign-off, `slice-skew-eco`, runs/r08 |
 | throughput | 16 lanes a cycle | 16.00 | bench `workload` |
 | quad to last L1 request | 24 cycles | 21 | bench `latency` |
 | BIST, APB start to status | 12,000 cycles | 1,379 | bench `bist` |
-| mutants, general and control | 26 of 30, 14 of 20 | cluster 28, 19; slice 30, 20 | runs/r06 |
+| mutants, general and control | 26 of 30, 14 of 20 | cluster 28, 19; slice 30, 20 | runs/r06; slice mutants pass again in r08 |
 | coverage, lines and branches | 90% | passes at both levels | sign-off |
-| slice cells | 26,000 planned | 43,337 after synthesis, 51,152 routed | runs/r05 |
-| spine cells of its own | 14,000 planned | 20,129 after synthesis | runs/r01 |
-| SLVT share | 28% at each level | slice 11.1% | runs/r05 |
-| scan chain length | 800 flops | slice 548 (final netlist, `make scan-shift`) | runs/r05 |
-| slice utilization, aspect | 54%, 1.5:1 | 53.4% placed (57.3% routed), 1.501 | runs/r05 |
-| slice IR drop | sign-off limit | passes | sign-off, runs/r05 |
-| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r05 |
-| clock, cluster | 892.8 ps at SS | -12.0 ps at global route (2 endpoints), hold +10.0 ps | runs/r07 |
-| SLVT share, cluster | 28% | 6.4% at global route | runs/r07 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN; cluster not run | runs/r05 |
+| slice cells | 26,000 planned | 43,190 after synthesis, 50,722 routed (without fill and taps) | sign-off, `slice-check-final`, runs/r08 |
+| spine cells of its own | 14,000 planned | 20,129 after synthesis; 32,150 routed | runs/r01, runs/r08 |
+| SLVT share, slice | 28% | 11.2% | `make -C flow slice-check-final`, runs/r08 |
+| scan chain length | 800 flops | slice 548, 12 chains (final netlist, scan shift passes) | `scan_shift.py`, runs/r08 |
+| slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, runs/r08 |
+| slice IR drop | sign-off limit | passes | sign-off, runs/r08 |
+| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r08 |
+| slice four-state reset | no unknown control output | 7 control bits known | `reset_x.py` on the final netlist, runs/r08 |
+| sign-off, cluster | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; ir and drc fail, slack, clocks and electrical open under their rows (rows for ir and drc were added after the run) | `signoff run signoff/cluster.toml --record`, runs/r08 |
+| clock, cluster routed | 892.8 ps at SS | setup -17.9 ps (one clock-gate enable from `filt_ready[3]`), hold -9.9 ps at FF (65 endpoints), -7.5 ps at SS, -4.5 ps at TT, on the slices' Liberty views | sign-off, runs/r08 |
+| cluster electrical | Liberty limits | 16 of 19 items; five pins over 320 ps of slew at SS, worst `_16950_/Y` 358.8 ps | sign-off, runs/r08 |
+| cluster port skew | 44.6 ps | 75.8 ps at SS, 72 of 1,144 port registers over (28 at FF); the flow's own count was 407 of 1,496 | sign-off, runs/r08 |
+| cluster IR drop | 2% | 5.75% VDD, 6.90% VSS, inside slices 2 and 3 | sign-off, runs/r08 |
+| cluster DRC | no marker | 7 markers of M9.W.5 (M9 wider than 2 um) at the modelled bump sites | sign-off, runs/r08 |
+| cluster power | | 166.5 mW at TT, bench workload | sign-off, runs/r08 |
+| cluster routing | no DRC violation, M7 top signal layer | 0 violations after 8 iterations; signal routing up to M7, straps on M8 and M9 | runs/r08, `cluster-check` |
+| channels | 12 um | 9.45 um west and east | `make -C flow cluster-check`, runs/r08 |
+| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r08 |
+| SLVT share, cluster | 28% | 6.7% of 32,150 own cells | `cluster-check`, runs/r08 |
+| scan chains, cluster | 800 flops, every chain shifts | 60 chains, longest 637, all pass on the final netlists | `scan_shift.py`, runs/r08 |
+| cluster four-state reset | no unknown control output | 18 control bits known | `reset_x.py` on the final netlists, runs/r08 |
+| flat timing, both levels | met in func, bist and shift at SS and FF | setup met in all three modes (worst +1.7 ps, bist SS); hold misses in func and bist, -25.9 ps at SS (TNS -0.44 ns) and -19.1 ps at FF (TNS -2.25 ns), on slice 0's lane-data and request paths into the spine; shift met (+31.4 ps SS, +1.0 ps FF) | `make flat-timing`, runs/r08 |
 
 The bench and mutant figures come from `signoff run` on the committed
-testbench (runs/r06). The slice figures come from its whole sign-off run
-(`signoff run signoff/slice.toml`, recorded in `runs/signoff.csv`).
+testbench (runs/r06, and the whole slice run of r08). The slice figures come
+from its whole sign-off run, recorded in `runs/signoff.csv`.
 
 ## Tools
 
@@ -78,8 +89,11 @@ Other targets:
 | `make cases` | writes the bench vectors in `tests/cases` from the reference model |
 | `make model` | runs the two Murphi models of the request link |
 | `make -C flow slice-ci` | the slice from a clean synthesis through placement and its checks |
-| `make -C flow slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
-| `make -C flow cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds` | the cluster from placement to GDS, on the slice's views (`CLUSTER_VARIANT=final` for the build of runs/r07) |
+| `make -C flow slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
+| `make -C flow slice-abstract`, `slice-grt-views` | early slice views from the placed slice and from its global route, so the cluster can start before the slice is routed |
+| `make -C flow slice-check`, `slice-check-final` | floorplan, reservation, pin, layer, scan-chain and SLVT checks on the placed and the routed slice |
+| `make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds` | the cluster from synthesis to GDS, on the slice's views (`CLUSTER_VARIANT=final` for the build of runs/r08) |
+| `make -C flow cluster-check` | floorplan, reservation, pin, layer and SLVT checks on the routed cluster |
 | `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
 
@@ -119,22 +133,27 @@ netlist, synthesized before 009b5f0, with the RTL after it.
 
 ## Open
 
-- Slice electrical: one routed net (`net6137`, 35 loads over 125 um) reaches
-  335 ps of slew at SS and 351 ps at FF against 320 ps. A driver split at
-  global route for it and two more long nets is scripted (`make -C flow
-  slice-grt-split`) but its detailed route was not completed (runs/r05).
-- The slice's hold at FF is +9.6 ps, under the flow's 15 ps margin that was
-  meant to cover flat timing at the cluster.
-- The cluster's detailed route, final report, GDS and whole sign-off run,
-  and with them cluster IR drop, flat timing across the levels and the scan
-  shift of the cluster's final netlist, are not done (runs/r07). The
-  targets `make -C flow cluster-route cluster-final cluster-gds
-  CLUSTER_VARIANT=final`, then `signoff run signoff/cluster.toml` and `make
-  checks`, take it there.
-- The cluster's timing misses at global route are clock-gate enables fed
-  straight from the `filt_ready` and `l1_gnt` ports, whose gates are clocked
-  about 190 ps ahead of the registers. Port skew after the tree was over the
-  limit on 73 of 1,495 registers at SS.
+- The cluster is not signed off. Its whole sign-off run on the routed
+  database is in runs/r08; the misses stand in `signoff/pending`: setup at
+  one clock-gate enable fed from the `filt_ready` port (-17.9 ps on the
+  slices' views, +2.0 ps flat), hold at slice 0's lane-data paths into the
+  spine (-9.9 ps at FF on the views; -25.9 ps at SS and -19.1 ps at FF in
+  flat timing), slew on five nets (up to 358.8 ps against 320), and port
+  skew at 72 of 1,144 spine port registers (75.8 ps at SS). IR drop
+  (5.75% and 6.90% against 2%) and seven M9 width markers at the modelled
+  bump sites failed the run and were given rows after it. The spine's tree and hold repair
+  were built on the slices' global-route views, whose registers sit 12 to
+  21 ps later than the routed slice's; the next build of the cluster's tree
+  should read the routed views. No hold, slew or port-skew round on the
+  routed database is scripted at the cluster yet, and the grid from the M9
+  bumps down to the slices is not sized for the drop.
+- Flat timing (`make flat-timing`) fails on those hold paths in func and
+  bist; it is kept as a listed miss. The 18 ps between its hold reading and
+  sign-off's reading on the views was not traced.
+- The clock-gate enables fed straight from the `filt_ready` and `l1_gnt`
+  ports stay the cluster's worst setup paths (r07, r08). Registering those
+  inputs before they reach an enable would remove them, at the cost of an
+  RTL change and a new synthesis.
 - Four of 20,678 compare points of the slice's `rtl` check rest on 20,000
   random cycles rather than a proof (`u_line_merge.s10_lane_slot`).
 - Mutant survivors that no input reaches are listed with their reasons in
@@ -145,3 +164,5 @@ netlist, synthesized before 009b5f0, with the RTL after it.
   rate map directly. The slice forms no full-resolution pixel position,
   because no output carries one and the 128-bit lane-data entry has no room
   for it.
+- The detailed route took 94 minutes at the slice and 139 at the cluster on
+  this machine, about twice the times of r05 and r07.
