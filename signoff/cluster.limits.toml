@@ -79,3 +79,8 @@ max = 24
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 94000                    # four slices of 109.566 x 163.35 um, a 9.45 um channel and a spine of at most about 36 um

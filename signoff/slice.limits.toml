@@ -28,3 +28,8 @@ period_ns = 4.0                # scan shift at 250 MHz
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 17900                    # 109.566 x 163.35 um: the slice at 54% utilization, sized from its synthesis at RTL freeze
