@@ -20,7 +20,7 @@ SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/slice/base
 SLICE_PLACED = $(SLICE_BUILD)/ci/slice_placed.odb
 
 .PHONY: slice-synth slice-floorplan-plan slice-floorplan slice-place slice-repair slice-timing slice-ci slice-check slice-constraints \
-	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-final slice-gds slice-views slice-grt-views slice-routed-image slice-check-final
+	slice-abstract slice-image slice-clean slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-pins slice-final slice-gds slice-views slice-grt-views slice-routed-image slice-check-final
 
 slice-synth:
 	$(SLICE) synth
@@ -104,6 +104,11 @@ slice-skew-eco:
 	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(SLICE_RESULTS)/5_2_route_before_skew_eco.odb \
 		--swaps $(SLICE_RESULTS)/5_5_skew_eco_swaps.txt --out $(SLICE_RESULTS)/5_2_route.odb
 	$(SLICE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Supply pins of a database routed before m6_straps.tcl drew them in segments; on a newer one it changes nothing.
+slice-pins:
+	TFE_PINS_IN=$(SLICE_RESULTS)/5_route.odb TFE_PINS_OUT=$(SLICE_RESULTS)/5_route.odb \
+		$(OPENROAD) -log $(SLICE_BUILD)/logs/asap7/slice/base/5_6_pins.log $(FLOW_DIR)/scripts/pin_segments.tcl
 
 slice-final:
 	$(SLICE) clean_finish

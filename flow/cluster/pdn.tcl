@@ -12,22 +12,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.992 -pitch 3.072 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
-# One M9 strap runs under each column of bump pads: VDD columns every 100 um, VSS columns between them.
-# pdngen starts every layer with ground unless told, which put the VSS straps under the VDD pads and left
-# both rails with no feed.
-set bump_file [open $::env(TFE_ROOT)/flow/cluster/bumps.txt]
-foreach line [split [read $bump_file] "\n"] {
-    if {[lindex $line 0] eq "VDD"} {
-        set first_vdd_column [lindex $line 1]
-        break
-    }
-}
-close $bump_file
+# M8 and M9 carry no signals, so both are a fine mesh of straps just under the 2 um maximum width. VDD and
+# VSS alternate every 2.5 um, and each bump pad lands on the three or four M9 straps of its rail that run
+# under it (flow/cluster/bumps.txt).
+set m9_pitch $::env(TFE_M9_PITCH)
+set m9_width $::env(TFE_M9_WIDTH)
 set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {$first_vdd_column - $core_left}] \
-    -starts_with POWER
+set m9_offset [expr {fmod($::env(TFE_M9_VDD_CENTRE) - $m9_width / 2 - $core_left, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
+    -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
+    -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}

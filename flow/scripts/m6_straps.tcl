@@ -116,13 +116,28 @@ foreach net_name {VDD VSS} phase {0 30} {
         foreach span [strap_spans $y [$core xMin] [$core xMax] $blocked] {
             lassign $span low high
             odb::dbSBox_create $wire $m6 $low [expr {$y - $half_width}] $high [expr {$y + $half_width}] STRIPE
-            if {$make_pins} {
-                odb::dbBox_create $pin $m6 $low [expr {$y - $half_width}] $high [expr {$y + $half_width}]
-            }
+            set feeds {}
             foreach strap $m5_straps {
                 set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
                 if {[$strap yMin] <= $y - 27 && [$strap yMax] >= $y + 27 && $x > $low + 27 && $x < $high - 27} {
                     odb::dbSBox_create $wire $cut $x $y STRIPE
+                    lappend feeds $x
+                }
+            }
+
+            # The pin is drawn as one box for each M5 strap that feeds the strap, from midway to its neighbours.
+            # Grid analysis at the cluster draws a pin box's current at the box's centre, and one box a strap
+            # put the slice's whole share there, a one-track span away from the nearest M7 landing.
+            if {$make_pins} {
+                set edges [list $low]
+                set feeds [lsort -integer $feeds]
+                for {set feed 1} {$feed < [llength $feeds]} {incr feed} {
+                    lappend edges [expr {([lindex $feeds [expr {$feed - 1}]] + [lindex $feeds $feed]) / 2}]
+                }
+                lappend edges $high
+                for {set edge 1} {$edge < [llength $edges]} {incr edge} {
+                    odb::dbBox_create $pin $m6 [lindex $edges [expr {$edge - 1}]] [expr {$y - $half_width}] [lindex $edges $edge] \
+                        [expr {$y + $half_width}]
                 }
             }
         }

@@ -23,6 +23,16 @@ set cut [odb::dbVia_create $block VIA67_STRAP]
 $cut setViaGenerateRule [$tech findViaGenerateRule M7_M6]
 $cut setViaParams $cut_rule
 
+proc compare_spans {a b} {
+    foreach index {1 0} {
+        set order [expr {[lindex $a $index] - [lindex $b $index]}]
+        if {$order != 0} {
+            return [expr {$order < 0 ? -1 : 1}]
+        }
+    }
+    return 0
+}
+
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set wire [lindex [$net getSWires] 0]
@@ -69,6 +79,19 @@ foreach net_name {VDD VSS} {
         }
     }
 
+    # A slice pin is drawn in segments, so abutting boxes on one track are joined first.
+    set joined {}
+    foreach shape [lsort -command compare_spans $m6_shapes] {
+        lassign $shape x0 y0 x1 y1
+        lassign [lindex $joined end] jx0 jy0 jx1 jy1
+        if {[llength $joined] > 0 && $y0 == $jy0 && $y1 == $jy1 && $x0 <= $jx1} {
+            lset joined end [list $jx0 $jy0 [expr {max($x1, $jx1)}] $jy1]
+        } else {
+            lappend joined $shape
+        }
+    }
+    set m6_shapes $joined
+
     set cuts 0
     foreach strap $m7_straps {
         lassign $strap sx0 sy0 sx1 sy1
@@ -86,7 +109,8 @@ foreach net_name {VDD VSS} {
 }
 
 # BUMP PINS
-# The supply enters at the bump model: one M9 pin a pad, on the strap below it.
+# A pad lands on every M9 strap of its rail that runs under it. Each landing is one pin of the rail, drawn
+# as the strap's width over the pad's height, so no M9 shape grows beyond the strap.
 set bump_file [open $::env(TFE_ROOT)/flow/cluster/bumps.txt]
 set half_pad [ord::microns_to_dbu 8.0]
 foreach line [split [read $bump_file] "\n"] {
@@ -94,23 +118,25 @@ foreach line [split [read $bump_file] "\n"] {
         continue
     }
     lassign $line net_name x y
-    set bterm [$block findBTerm $net_name]
-    set pin [odb::dbBPin_create $bterm]
     set x [ord::microns_to_dbu $x]
     set y [ord::microns_to_dbu $y]
-    odb::dbBox_create $pin $m9 [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]
-    $pin setPlacementStatus FIRM
-
-    # pad on its own rail's strap
-    set landed 0
+    set bterm [$block findBTerm $net_name]
+    set landings 0
     foreach shape [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $m9
-            && [$shape xMin] <= $x && [$shape xMax] >= $x && [$shape yMin] <= $y && [$shape yMax] >= $y} {
-            set landed 1
+        if {[$shape isVia] || [$shape getTechLayer] ne $m9} {
+            continue
         }
+        set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        if {abs($centre - $x) > $half_pad || [$shape yMin] > $y - $half_pad || [$shape yMax] < $y + $half_pad} {
+            continue
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 [$shape xMin] [expr {$y - $half_pad}] [$shape xMax] [expr {$y + $half_pad}]
+        $pin setPlacementStatus FIRM
+        incr landings
     }
-    if {!$landed} {
-        utl::error FLW 972 "$net_name pad at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] is not on a $net_name M9 strap."
+    if {$landings < 2} {
+        utl::error FLW 972 "$net_name pad at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] lands on $landings M9 straps of its rail."
     }
 }
 close $bump_file
