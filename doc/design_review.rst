@@ -145,3 +145,26 @@ Second reading
      - The position at the port is the full-resolution tile index, which
        indexes the map directly.
      - every run (rate taken from the tile's map word)
+   * - R2-7
+     - Second reading of an RTL change. In r08 the worst setup path at SS
+       (-17.9 ps) ended at the enable of the head-register clock gate of a
+       lane-data queue, fed from ``filt_ready[3]``, and ``l1_gnt`` fed the
+       enables of the bank output and skid gates. The change opens the head
+       gate while an entry is stored, the output gate on
+       ``skid_held || push_valid`` and the skid gate on
+       ``out_held && push_valid``, with ``take`` and ``out_load`` selecting
+       the data behind them.
+     - medium
+     - No change at the ports or registers was found. ``take`` and
+       ``out_load`` imply the new enables, so every load of the old RTL still
+       happens, and the head holds while ``head_valid`` is high without a
+       pop. A push taken by the skid register while the output is free is
+       never selected, because ``skid_held`` stays low then and rises only at
+       an edge where the skid register takes that same push. Reset values,
+       credits, scan and BIST idle are as before. Timing of the new paths
+       from the ports to the data registers is not yet measured.
+     - all eleven bench runs, whose L1 grants, lane-data transfers and
+       accepted quads equal those of the previous RTL cycle for cycle once
+       the bench's random draws no longer depend on process order; sign-off
+       bench, coverage and mutants (99.8% of lines, 98.6% of branches, 28 of
+       30 and 19 of 20 mutants caught); ``make model``

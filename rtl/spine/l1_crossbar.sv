@@ -221,7 +221,6 @@ module l1_crossbar
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                    out_free;
     logic                    out_load;
-    logic                    skid_load;
     logic                    out_clk;
     logic                    skid_clk;
     logic                    out_held;
@@ -234,24 +233,28 @@ module l1_crossbar
     assign push_request = {push_slot[b], push_mask[b], push_line[b]};
     assign out_free = !out_held || l1_gnt[b];
     assign out_load = out_free && (skid_held || push_valid[b]);
-    assign skid_load = !out_free && push_valid[b];
 
+    // The gates open on registered terms and the push only, and l1_gnt selects the data behind them, so the
+    // grant port reaches no clock-gate enable. The skid register may take a push while out_free, which is
+    // harmless because skid_held stays low.
     clock_gate u_out_gate (
       .clk        (clk),
-      .enable     (out_load),
+      .enable     (skid_held || push_valid[b]),
       .test_enable(scan_en),
       .gated_clk  (out_clk)
     );
 
     clock_gate u_skid_gate (
       .clk        (clk),
-      .enable     (skid_load),
+      .enable     (out_held && push_valid[b]),
       .test_enable(scan_en),
       .gated_clk  (skid_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_request <= skid_held ? skid_request : push_request;
+      if (out_load) begin
+        out_request <= skid_held ? skid_request : push_request;
+      end
     end
 
     always_ff @(posedge skid_clk) begin

@@ -109,15 +109,19 @@ module link_queue
   end
 
   // HEAD REGISTER
+  // The gate opens whenever an entry is stored, and pop only selects the data. pop can come straight from a
+  // port (filt_ready), which has no time left for a clock-gate enable.
   clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (take),
+    .enable     (store_fill[0]),
     .test_enable(scan_en),
     .gated_clk  (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= store_head;
+    if (take) begin
+      head_data <= store_head;
+    end
   end
 
   always_ff @(posedge clk) begin
