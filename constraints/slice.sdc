@@ -25,15 +25,19 @@ set_clock_uncertainty -setup 27.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
 # DERATES
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# Timing views are written without them (TFE_SDC_NO_DERATE): the cluster derates a view's arcs again, and in
+# r08 the slice's late derate inside the hand-off view's arcs made the cluster's hold 18 ps better than flat.
+if {![info exists ::env(TFE_SDC_NO_DERATE)]} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they carry 10% in both directions at every corner.
-set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
+    # The SRAM macros have a typical view only, so they carry 10% in both directions at every corner.
+    set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256 */fakeregfile_128x64}]
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
 
 # CASE ANALYSIS
 # Functional operation and BIST run with scan shift off and the reset bypass off.

@@ -120,11 +120,15 @@ slice-gds:
 # Hand-off views of the routed slice, each corner in its own session.
 SLICE_VIEWS = $(SLICE_BUILD)/views
 
+# Each corner comes with the clock transition at the slices' clk pins in the routed r08 cluster, in ps.
+SLICE_VIEW_CORNERS = slow:96.4 typical:92.0 fast:88.0
+
 slice-views:
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow typical fast; do \
-		TFE_CORNER=$$corner TFE_VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb TFE_VIEWS_DIR=$(SLICE_VIEWS) \
-			TFE_SDC=$(ROOT)/constraints/slice.sdc \
+	for pair in $(SLICE_VIEW_CORNERS); do \
+		corner=$${pair%%:*}; \
+		TFE_CORNER=$$corner TFE_CLOCK_TRANSITION=$${pair#*:} TFE_VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb \
+			TFE_VIEWS_DIR=$(SLICE_VIEWS) TFE_SDC=$(ROOT)/constraints/slice.sdc \
 			$(OPENROAD) -log $(SLICE_VIEWS)/$$corner.log $(FLOW_DIR)/scripts/route_views.tcl || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/tfe_slice.v
@@ -134,9 +138,10 @@ slice-views:
 # is detailed-routed; each corner in its own session.
 slice-grt-views:
 	mkdir -p $(SLICE_BUILD)/grt_views
-	for corner in slow typical fast; do \
-		TFE_CORNER=$$corner TFE_VIEWS_ODB=$(SLICE_BUILD)/grt_keep/5_1_grt.odb TFE_VIEWS_DIR=$(SLICE_BUILD)/grt_views \
-			TFE_SDC=$(ROOT)/constraints/slice.sdc \
+	for pair in $(SLICE_VIEW_CORNERS); do \
+		corner=$${pair%%:*}; \
+		TFE_CORNER=$$corner TFE_CLOCK_TRANSITION=$${pair#*:} TFE_VIEWS_ODB=$(SLICE_BUILD)/grt_keep/5_1_grt.odb \
+			TFE_VIEWS_DIR=$(SLICE_BUILD)/grt_views TFE_SDC=$(ROOT)/constraints/slice.sdc \
 			$(OPENROAD) -log $(SLICE_BUILD)/grt_views/$$corner.log $(FLOW_DIR)/scripts/grt_views.tcl || exit 1; \
 	done
 
@@ -155,8 +160,9 @@ slice-check-final:
 # Early abstract for the cluster: LEF and one Liberty per corner, each corner in its own session.
 slice-abstract:
 	mkdir -p $(SLICE_BUILD)/abstract
-	for corner in slow fast; do \
-		TFE_CORNER=$$corner TFE_ABSTRACT_ODB=$(TFE_CHECK_ODB) TFE_ABSTRACT_DIR=$(SLICE_BUILD)/abstract \
+	for pair in $(filter-out typical:%,$(SLICE_VIEW_CORNERS)); do \
+		corner=$${pair%%:*}; \
+		TFE_CORNER=$$corner TFE_CLOCK_TRANSITION=$${pair#*:} TFE_ABSTRACT_ODB=$(TFE_CHECK_ODB) TFE_ABSTRACT_DIR=$(SLICE_BUILD)/abstract \
 			TFE_SDC=$(ROOT)/constraints/slice.sdc \
 			$(OPENROAD) -log $(SLICE_BUILD)/abstract/$$corner.log $(FLOW_DIR)/scripts/abstract.tcl || exit 1; \
 	done
@@ -178,7 +184,7 @@ CLUSTER = $(CLUSTER_FLOW) FLOW_VARIANT=$(CLUSTER_VARIANT)
 CLUSTER_BUILD = $(ROOT)/build/flow/cluster
 
 .PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-timing cluster-image cluster-ci cluster-clean \
-	cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds cluster-routed-image cluster-check
+	cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco cluster-final cluster-gds cluster-routed-image cluster-check
 
 cluster-floorplan-plan:
 	python3 $(FLOW_DIR)/floorplan/cluster_floorplan.py --slice $(CLUSTER_SLICE_VIEWS)/tfe_slice.lef
@@ -226,6 +232,14 @@ cluster-eco:
 	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb \
 		--swaps $(CLUSTER_RESULTS)/5_4_eco_swaps.txt --out $(CLUSTER_RESULTS)/5_2_route.odb
+	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Port-skew round on the routed database, as the slice's, after the threshold swaps.
+cluster-skew-eco:
+	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_skew_eco.odb
+	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_skew_eco.tcl RUN_LOG_NAME_STEM=5_5_skew_eco
+	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(CLUSTER_RESULTS)/5_2_route_before_skew_eco.odb \
+		--swaps $(CLUSTER_RESULTS)/5_5_skew_eco_swaps.txt --out $(CLUSTER_RESULTS)/5_2_route.odb
 	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
 
 cluster-final:

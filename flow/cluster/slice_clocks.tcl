@@ -101,14 +101,27 @@ for {set delay 0} {$delay < 8} {incr delay} {
 utl::info FLW 989 "Spine clock: $delay delay buffers between the trunk [$trunk getName] and the tree."
 
 # SLICE DELAY
-dict for {inst_name offset} $offsets {
-    for {set step 0} {$step < 3 && [dict get $offsets $inst_name] < -12.0} {incr step} {
-        set branch [dict get $branch_buffers $inst_name]
-        set extra [insert_clock_buffer ${inst_name}_clock_delay_$step $trunk [list [$branch findITerm A]] $root_location]
-        dict set branch_buffers $inst_name $extra
-        set offsets [slice_offsets]
+# A slice early by more than 12 ps gets a buffer in its own branch, one a step. This runs again after the
+# spine's leaves are balanced, which moves the spine's mean.
+proc align_slices {steps} {
+    set offsets [slice_offsets]
+    dict for {inst_name offset} $offsets {
+        for {set step 0} {$step < $steps && [dict get $offsets $inst_name] < -12.0} {incr step} {
+            set branch [dict get $::slice_branch_buffers $inst_name]
+            set index [incr ::slice_delay_count]
+            set extra [insert_clock_buffer ${inst_name}_clock_delay_$index $::slice_trunk [list [$branch findITerm A]] \
+                $::slice_root_location]
+            dict set ::slice_branch_buffers $inst_name $extra
+            set offsets [slice_offsets]
+        }
+    }
+    dict for {inst_name offset} $offsets {
+        utl::info FLW 989 [format "%s: middle register %+.1f ps from the spine's mean at SS." $inst_name $offset]
     }
 }
-dict for {inst_name offset} $offsets {
-    utl::info FLW 989 [format "%s: middle register %+.1f ps from the spine's mean at SS." $inst_name $offset]
-}
+
+set ::slice_branch_buffers $branch_buffers
+set ::slice_trunk $trunk
+set ::slice_root_location $root_location
+set ::slice_delay_count 0
+align_slices 6

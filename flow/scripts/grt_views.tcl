@@ -4,6 +4,7 @@
 # (route_views.tcl). The hand-off views replace them once the slice is routed; the cluster's record compares
 # the two insertion delays.
 set ::env(TFE_SDC_NO_DRIVER) 1
+set ::env(TFE_SDC_NO_DERATE) 1
 set ::env(TFE_SDC_MODE) func
 source $::env(TFE_ROOT)/flow/scripts/read_corner.tcl
 read_db $::env(TFE_VIEWS_ODB)
@@ -12,6 +13,7 @@ set views $::env(TFE_VIEWS_DIR)
 
 set ::clock_tree_built 1
 read_sdc $::env(TFE_SDC)
+set_input_transition $::env(TFE_CLOCK_TRANSITION) [get_ports clk]
 set_propagated_clock [all_clocks]
 # The flow's layer and clock-wire resistance, as at every stage
 if {![info exists ::env(PLATFORM_DIR)]} {

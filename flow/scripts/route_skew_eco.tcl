@@ -1,10 +1,11 @@
 # PORT-SKEW ECO ON THE ROUTED DATABASE
-# A port register whose clock arrives more than 90% of the port-skew limit away from the mean, late, has the
-# clock buffers above it swapped to the fastest threshold, nearest the register first, one buffer a round,
-# until it is under 90% at every corner or its branch is all SLVT. A swap moves every register below the
-# buffer, so each round reports the whole spread again. The flavours share one layout, so the wires stay as
-# they are. In r08 sign-off read the two u_collar_map pin_enable registers at
-# +47.6 ps and a u_collar_fifo0 read-address register at +45.2 ps against 44.6 ps at SS.
+# A port register whose clock arrives more than 90% of the port-skew limit from the mean has the clock
+# buffers above it swapped, nearest the register first, one buffer a round: to the fastest threshold where
+# it is late, to the slowest where it is early, until it is under 90% at every corner or its branch has
+# no cell left to swap. A swap moves every register below the buffer, so each round reports the whole spread
+# again. The flavours share one layout, so the wires stay as they are. In r08 sign-off read the slice's two
+# u_collar_map pin_enable registers at +47.6 ps against 44.6 ps at SS, and the cluster's port registers from
+# -75.8 to +58.6 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -21,9 +22,10 @@ foreach corner {slow fast} {
 source $::env(TFE_ROOT)/flow/scripts/port_skew.tcl
 set offsets [report_port_skew routed]
 
-# The first driver above the clock pin that is a buffer, inverter or clock gate not yet at SLVT,
-# or "" where the walk meets a buffer swapped in this round, whose effect is not yet measured.
-proc next_slower_driver {iterm round_swapped} {
+# The first buffer, inverter or clock gate above the clock pin that can still move the pin the way asked: to
+# SLVT to make it earlier, to RVT to make it later. "" where the walk meets a cell swapped in this round,
+# whose effect is not yet measured, or a cell of another kind.
+proc next_driver {iterm round_swapped direction} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [$net getFirstOutput]
@@ -38,7 +40,8 @@ proc next_slower_driver {iterm round_swapped} {
         if {![regexp {^(BUF|INV|ICG)} $master]} {
             return ""
         }
-        if {![string match *_ASAP7_75t_SL $master]} {
+        set end [expr {$direction eq "earlier" ? "SL" : "R"}]
+        if {![string match *_ASAP7_75t_$end $master]} {
             return $inst
         }
         set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
@@ -55,33 +58,39 @@ proc next_slower_driver {iterm round_swapped} {
 global_route -start_incremental
 set swapped {}
 for {set round 1} {$round <= 4} {incr round} {
-    set late {}
+    set outliers {}
     dict for {clock pins} $offsets {
         set limit [expr {0.05 * [[sta::find_clock $clock] period]}]
         dict for {pin times} $pins {
             if {[tcl::mathfunc::max {*}[dict values $times]] > 0.9 * $limit} {
-                lappend late $pin
+                lappend outliers $pin earlier
+            } elseif {[tcl::mathfunc::min {*}[dict values $times]] < -0.9 * $limit} {
+                lappend outliers $pin later
             }
         }
     }
-    if {![llength $late]} {
+    if {![llength $outliers]} {
         break
     }
     set changed 0
     set round_swapped {}
-    foreach pin $late {
+    foreach {pin direction} $outliers {
         set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-        set inst [next_slower_driver $iterm $round_swapped]
+        set inst [next_driver $iterm $round_swapped $direction]
         if {$inst eq ""} {
             continue
         }
         set before [[$inst getMaster] getName]
-        set after [regsub {_ASAP7_75t_(L|R)$} $before {_ASAP7_75t_SL}]
+        if {$direction eq "earlier"} {
+            set after [regsub {_ASAP7_75t_(L|R)$} $before {_ASAP7_75t_SL}]
+        } else {
+            set after [regsub {_ASAP7_75t_(L|SL)$} $before {_ASAP7_75t_R}]
+        }
         replace_cell [$inst getName] $after
         dict set swapped [$inst getName] $after
         dict set round_swapped [$inst getName] 1
         incr changed
-        utl::info FLW 993 "[$inst getName] $before to $after, for [sta::get_full_name $pin]."
+        utl::info FLW 993 "[$inst getName] $before to $after, [sta::get_full_name $pin] $direction."
     }
     if {!$changed} {
         break

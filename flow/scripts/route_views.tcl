@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # One corner a session: with several loaded, write_timing_model gives every view the slow clock-to-output.
 # The constraints are read in func mode without their input driver, which write_timing_model would add to
-# every arc.
+# every arc, and without their derates, which the cluster applies to the view's arcs.
 set ::env(TFE_SDC_NO_DRIVER) 1
+set ::env(TFE_SDC_NO_DERATE) 1
 set ::env(TFE_SDC_MODE) func
 source $::env(TFE_ROOT)/flow/scripts/read_corner.tcl
 read_db $::env(TFE_VIEWS_ODB)
@@ -21,6 +22,10 @@ write_spef $views/tfe_slice_$corner.spef
 read_spef $views/tfe_slice_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(TFE_SDC)
+
+# The clock reaches the slice's pin through the cluster's trunk with the transition given here, not the
+# ideal edge that would otherwise be modelled; the clock tree paths and the input checks depend on it.
+set_input_transition $::env(TFE_CLOCK_TRANSITION) [get_ports clk]
 read_spef $views/tfe_slice_$corner.spef
 
 puts "CORNER $corner"
