@@ -290,6 +290,76 @@ since their drops add: 1.0% to the slice, fed at its M6 pins, and 2.0% to the
 cluster. At the TT supply of 0.7 V that is 7 mV and 14 mV. SRAM power for the
 analysis is 2 mW per 128x64 macro and 4 mW per 64x256 macro, 12 mW a slice.
 
+Cluster grid
+~~~~~~~~~~~~
+
+The workload draws 166.5 mW at TT (r08), so each rail carries about 240 mA,
+and each slice about 58 mA of it (40.4 mW). We size the grid for that current
+within 14 mV.
+
+* Bumps. The pads form a checkerboard on a 50 um grid, so that like pads repeat
+  every 100 um along rows and columns. The die holds 35 sites. The north-east
+  corner site is left empty, which gives each rail 17 pads and about 14 mA a
+  pad. The r08 model had 12 VDD and 6 VSS pads, and VSS dropped 6.9%.
+* M9 and M8 carry no signals. Both are a mesh of 1.44 um straps, VDD and VSS
+  alternating every 2.5 um, so each rail has 29% of each layer (a sheet of
+  about 1.4 ohm a square per rail at M7's 0.40 ohm a square, since the kit
+  gives M8 and M9 none). A pad lands on the three VDD or four VSS straps that
+  run under it. No M9 shape is wider than its strap, below the 2 um maximum
+  (M9.W.5 failed on r08's 16 um pad shapes).
+* M7 keeps its 0.544 um straps at 3.072 um a rail, because M7 is also the top's
+  signal layer over the slices. A strap only carries current across the
+  2.5 um between M8 straps of its rail.
+* M6 landing. One V6 cut joins each M7 strap to each slice pin of its rail,
+  about 1,470 cuts a rail in a slice, or 40 uA a cut.
+* Slice pins. A slice has 42 VDD and 41 VSS pins, each one M6 track (32 nm)
+  by 107 um, about 12 ohm per um. Grid analysis draws a pin box's current at
+  the box's centre, so with one box a pin each strap's 1.4 mA entered at one
+  point up to 1.5 um of single track from the nearest landing. On the r09
+  floorplan that track alone was 1.7% of the drop. The pins are now drawn as
+  one box for each M5 strap that feeds them, about 24 a pin, so each box
+  carries about 60 uA.
+
+``flow/scripts/ir_estimate.tcl`` compares grids on a floorplan, with the
+slices at the power of their own run and the spine left out. It read 5.2%
+(VDD) and 6.3% (VSS) on the r08 grid, against 5.75% and 6.90% in r08's
+sign-off. With the mesh and pads above but one box a slice pin it read 3.3%
+on both rails. With the pins in segments it reads 0.44% and 0.37% on the
+r09 floorplan. The estimate is only used to compare grids; sign-off's ``ir``
+is the measurement.
+
+Cluster clock
+-------------
+
+The ``clk`` pin sits on the south edge. Its trunk (the port buffers that
+placement leaves on the long net) ends at the first buffer of the tree. From
+there:
+
+* The spine's registers hang on the tree that the tree builder makes, with
+  its 101 clock gates as sinks. The builder balances the gated branches
+  against the free-running ones only coarsely (r08: 442 to 571 ps at SS), so
+  ``flow/cluster/leaf_balance.tcl`` delays every leaf net that arrives early
+  by a buffer at its root, in up to four rounds, until each leaf lies within
+  20 ps below the late end of the spine's registers (the 98th percentile).
+* Each slice's ``clk`` pin has a branch of its own from the trunk
+  (``slice_clocks.tcl``). A slice's registers lie between its minimum and
+  maximum clock tree paths behind the pin, 207 to 341 ps at SS and 126 to
+  207 ps at FF in the routed slice's views. A branch gets buffers until the
+  slice's middle register lies within 12 ps of the spine's mean at SS; where
+  the slices are late instead, the spine's tree gets the buffers.
+* The spine's port registers are ordinary sinks of that tree. The port-skew
+  limit (5% of the period, 44.6 ps) is measured against the mean of the
+  spine's own registers, so after the balance every port register lies
+  within it. ``flow/scripts/route_skew_eco.tcl`` moves any that the routing
+  pushes out, by swapping the clock cells above them to a faster or slower
+  threshold.
+
+The views are written without the slice's derates and with the clock
+transition that the cluster delivers at the slice pin (96 ps at SS, 88 ps
+at FF). One table an arc still holds the late delay, so the flow repairs hold
+against the slices' arcs taken 10% early, and flat timing
+(``make flat-timing``) is the measure of the slice edges.
+
 Budgets
 -------
 

@@ -22,6 +22,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# SCAN CHAINS
+source $::env(TFE_ROOT)/flow/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+
 # LONG NETS
 # In r08 the routed nets over the slew limit were weak drivers (INVx1, BUFx2) on long runs across the
 # cluster to slice pins, such as scan_in[0] from its pin on the south edge to slice 0 in the north-west.
@@ -56,8 +60,11 @@ utl::info FLW 997 "Scan inputs: $scan_in_buffers delay buffers."
 
 # TIMING REPAIR
 # Repair may take out a port's buffer, so the ports are looked at again before legalization. Hold repair is
-# held to 10% of the instances, so that an endpoint it cannot mend does not fill the spine with buffers.
-repair_timing_helper -max_buffer_percent 10
+# held to 10% of the instances, so that an endpoint it cannot mend does not fill the spine with buffers; what
+# it leaves shows in the reports below and in the later stages.
+if {[catch {repair_timing_helper -max_buffer_percent 10} message]} {
+    utl::warn FLW 998 "Repair stopped: $message"
+}
 source $::env(TFE_ROOT)/flow/cluster/port_buffers.tcl
 detailed_placement
 check_placement -verbose
