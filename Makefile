@@ -15,7 +15,7 @@ TEST ?= workload
 
 .PHONY: all test ci cases sim model lint \
 	slice-synth slice-place slice-gpl cluster-synth cluster-place \
-	checks scan-shift flat-timing reset-x-final checks-bad signoff clean
+	checks scan-shift flat-timing reset-x-final checks-bad handoff handoff-check signoff clean
 
 all: test
 
@@ -79,7 +79,7 @@ reset-x-final:
 flat-timing:
 	$(PYTHON) scripts/checks/flat_timing.py --top tfe_cluster \
 		--netlist $(FINAL_CLUSTER_NETLIST) --netlist $(FINAL_SLICE_NETLIST) \
-		--spef '$(FLAT_CLUSTER_SPEF)' --block 'u_slice*=$(FLAT_SLICE_SPEF)' \
+		--spef '$(FLAT_CLUSTER_SPEF)' --block 'u_slice?=$(FLAT_SLICE_SPEF)' \
 		--sdc constraints/cluster.sdc --jobs 3 --work $(FLAT_WORK)
 
 # Each own check must fail on its bad input.
@@ -94,6 +94,49 @@ checks-bad:
 		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
 		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_timing/tight.sdc \
 		--mode func --work build/checks/bad_timing
+	! $(PYTHON) scripts/checks/handoff_sdc.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
+		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
+		--block 'u_block?=tests/cases/bad_timing/timing_block.spef' --source tests/cases/bad_sdc/source.sdc \
+		--handoff 'tests/cases/bad_sdc/handoff_{mode}_{corner}.sdc' --mode func --corner slow \
+		--work build/checks/bad_handoff_sdc
+	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/described_chain.v --top described_chain \
+		--description tests/cases/bad_scan/described_chain.json --work build/checks/bad_scan_described
+
+# HAND-OFF
+# Views of the last complete build of each level, the cluster's named by its variant
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SLICE ?= build/flow/slice/results/asap7/slice/base
+HANDOFF_SLICE_VIEWS ?= build/flow/slice/views
+HANDOFF_SLICE_SCAN ?= build/flow/slice/scan_chains.txt
+CLUSTER_VARIANT ?= final
+HANDOFF_CLUSTER ?= build/flow/cluster/results/asap7/cluster/$(CLUSTER_VARIANT)
+HANDOFF_CLUSTER_SCAN ?= $(HANDOFF_CLUSTER)/scan_chains.txt
+HANDOFF_JOBS ?= 4
+HANDOFF_WORK ?= build/checks/handoff
+
+handoff:
+	$(PYTHON) scripts/handoff/handoff.py --slice-results $(HANDOFF_SLICE) --slice-views $(HANDOFF_SLICE_VIEWS) \
+		--slice-scan $(HANDOFF_SLICE_SCAN) --cluster-results $(HANDOFF_CLUSTER) --cluster-scan $(HANDOFF_CLUSTER_SCAN) \
+		--out $(HANDOFF_DIR) --jobs $(HANDOFF_JOBS)
+
+handoff-check:
+	$(PYTHON) scripts/checks/handoff_sdc.py --top tfe_slice --netlist $(HANDOFF_DIR)/tfe_slice.v \
+		--spef '$(HANDOFF_DIR)/tfe_slice_{corner}.spef' --source constraints/slice.sdc \
+		--handoff '$(HANDOFF_DIR)/tfe_slice_{mode}_{corner}.sdc' --jobs $(HANDOFF_JOBS) --work $(HANDOFF_WORK)/sdc_slice
+	$(PYTHON) scripts/checks/handoff_sdc.py --top tfe_cluster --netlist $(HANDOFF_DIR)/tfe_cluster.v \
+		--netlist $(HANDOFF_DIR)/tfe_slice.v --spef '$(HANDOFF_DIR)/tfe_cluster_{corner}.spef' \
+		--block 'u_slice?=$(HANDOFF_DIR)/tfe_slice_{corner}.spef' --source constraints/cluster.sdc \
+		--handoff '$(HANDOFF_DIR)/tfe_cluster_{mode}_{corner}.sdc' --jobs $(HANDOFF_JOBS) --work $(HANDOFF_WORK)/sdc_cluster
+	$(PYTHON) scripts/checks/scan_shift.py $(HANDOFF_DIR)/tfe_slice.v --top tfe_slice \
+		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_slice
+	$(PYTHON) scripts/checks/scan_shift.py $(HANDOFF_DIR)/tfe_cluster.v $(HANDOFF_DIR)/tfe_slice.v --top tfe_cluster \
+		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_cluster
+
+# WHOLE BUILD AND SIGN-OFF
+# Both levels from synthesis to GDS with their ECO rounds, sign-off at both levels, the own checks on the
+# final databases, and a summary line per level and check (scripts/signoff.sh).
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/sim build/flow build/signoff build/ci build/checks

@@ -48,6 +48,134 @@ Clocks and timing
   arrives with the spine's registers. A chip-level clock must reach
   ``clk`` with one insertion delay for the whole cluster.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, from
+the slice's ``base`` build and the cluster build named by ``CLUSTER_VARIANT``
+(``final`` by default, the build of runs/r08). The slice's LEF, GDS, Liberty
+and SPEF are the files that ``make -C flow slice-views`` wrote from the
+slice's final database, and the target stops if they are older than that
+database. It also stops if a level's scan record is newer than its final
+database, because the record is written again whenever that build's chains
+are stitched or reordered. The cluster keeps one record a variant, beside its
+databases. A kept copy of a record can be given instead
+(``HANDOFF_SLICE_SCAN``, ``HANDOFF_CLUSTER_SCAN``). Nothing in
+``build/handoff`` is committed, and
+``manifest.json`` there names the source of every file.
+
+The run column gives the build that the views were last written from. It
+reads r08 until the closing run writes them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff``
+     - written by
+     - run
+   * - slice abstract
+     - ``tfe_slice.lef``
+     - ``make -C flow slice-views``
+     - r08
+   * - slice layout
+     - ``tfe_slice.gds``
+     - ``make -C flow slice-gds slice-views``
+     - r08
+   * - slice timing, SS, TT and FF
+     - ``tfe_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``make -C flow slice-views``
+     - r08
+   * - slice netlist
+     - ``tfe_slice.v``
+     - ``make -C flow slice-final``
+     - r08
+   * - slice parasitics, each corner
+     - ``tfe_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``make -C flow slice-views``
+     - r08
+   * - slice constraints
+     - ``tfe_slice_MODE_CORNER.sdc``
+     - ``make handoff``
+     - r08
+   * - cluster abstract
+     - ``tfe_cluster.lef``
+     - ``make handoff``
+     - r08
+   * - cluster layout
+     - ``tfe_cluster.gds``
+     - ``make -C flow cluster-gds``
+     - r08
+   * - cluster netlist
+     - ``tfe_cluster.v``
+     - ``make -C flow cluster-final``
+     - r08
+   * - cluster parasitics, each corner
+     - ``tfe_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``make handoff``
+     - r08
+   * - cluster constraints
+     - ``tfe_cluster_MODE_CORNER.sdc``
+     - ``make handoff``
+     - r08
+   * - scan and BIST description
+     - ``tfe_test.json``
+     - ``make handoff``
+     - r08
+
+Corners ``slow``, ``typical`` and ``fast`` are the kit's SS, TT and FF
+libraries. The kit has one set of extraction rules, so the three SPEF files of
+a level hold the same parasitics. The cluster's LEF and SPEF come from its
+final database (``write_abstract_lef`` and OpenRCX). The cluster's GDS
+contains the slice layout under its four instances.
+
+Modes are ``func``, ``bist`` and ``shift``. The committed constraints place
+each port budget against the clock arrival at the register nearest the mean
+arrival, which they find through a helper of the sign-off command. The
+hand-off SDC has no such helper. It was written from an OpenSTA session that
+read the committed constraints on the final netlist and SPEF, and it names
+that register with ``-reference_pin``. The register nearest the mean is not
+the same at every corner, so each mode has one file per corner. Timed at TT
+and FF with the SS file, the slice's worst setup slack moved by 1.1 to 4.1 ps
+in ``func`` and ``shift`` (r08). Values are in ps and fF (``set_units`` at the
+head of each file), and the clocks are propagated.
+
+The cluster's SDC was written on the flat cluster: its netlist with the
+slice netlist under the four instances, and the slice SPEF under each of
+them. It names registers inside the slices (the ``clk`` budgets refer to a
+register in ``u_slice1``, and ``bist`` holds the four ``bist_run``
+registers), so it must be read with both netlists.
+
+Note that ``write_abstract_lef`` blocks M6 over the whole cluster in
+``tfe_cluster.lef``, the reserved tracks included, because the slice's own
+abstract blocks every layer that it uses. The layout keeps those tracks free
+(``make -C flow cluster-check``), but the abstract does not show them yet.
+
+``make handoff-check`` times each final netlist with the committed
+constraints and with the hand-off SDC in every mode and corner, and fails if
+the worst setup or hold slack differs by more than 0.1 ps. It then runs
+``scripts/checks/scan_shift.py`` on both netlists against ``tfe_test.json``.
+On the r08 views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - result
+   * - slice
+     - SDC, 3 modes x 3 corners
+     - pass, largest difference 0.0000 ps
+   * - cluster
+     - SDC, 3 modes x 3 corners
+     - pass, largest difference 0.0000 ps
+   * - slice
+     - chains against ``tfe_test.json``
+     - 12 chains match, shift simulation passes
+   * - cluster
+     - chains against ``tfe_test.json``
+     - 60 chains match, shift simulation passes
+
 Bring-up sequence
 -----------------
 
@@ -93,9 +221,9 @@ once.
 The sequence is ⇑(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇑(r0) with
 all-zero and all-one words, one operation a cycle. The FIFO banks write through
 the write port and read through the read port. A run takes 1,286 core cycles
-in the slice and 1,379 from the APB write to the status read in the bench. A
-run overwrites the tables and the FIFO, so the tables must be loaded again
-afterwards.
+in the slice and 1,379 from the APB write to the status read in the bench
+(runs/r08). A run overwrites the tables and the FIFO, so the tables must be
+loaded again afterwards.
 
 Scan
 ----
@@ -116,7 +244,7 @@ enable of every clock gate, so all flops shift.
      - 547 to 548 flops
    * - 48 to 58
      - the spine's ``clk`` flops
-     - 633 to 635 flops
+     - 631 to 637 flops
    * - 59
      - the spine's ``pclk`` flops
      - 355 flops
@@ -126,3 +254,116 @@ chain of odd length returns the pattern inverted. The order and parity of
 each chain are written by the stitching step (``scan_chains.txt`` in the
 level's build folder) and traced again from the netlist by
 ``scripts/checks/scan_shift.py``.
+
+Scan and BIST tests
+-------------------
+
+The test team works from ``build/handoff/tfe_test.json``, which ``make
+handoff`` writes from both levels' scan records, the RTL and the final slice
+netlist. Flop and macro names are the netlist's instance names, and a name
+inside a slice instance is given as ``u_sliceS/NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - contents
+   * - ``scan_cell``
+     - the scan flop, its shift pins and its inverting output
+   * - ``shift``, ``capture``
+     - input values and clocks of each procedure
+   * - ``slice``
+     - the slice's 12 chains, each with its ports, clock, length, parity and flops in shift order, and the four instances that share this order (``shared_by``)
+   * - ``cluster``
+     - the cluster's 60 chains, where a chain of a slice instance names the instance and the slice chain, and a spine chain lists its own flops
+   * - ``bist``
+     - March C- elements, words, cycle figures, the registers, the APB sequence and the 20 fail bits with their collar and macro instances
+
+``scripts/checks/scan_shift.py --description`` compares the chains traced in
+a netlist with the description (ports, clock, parity, length and every flop
+in order) and fails on any difference. ``make handoff-check`` runs it on both
+levels.
+
+Shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - value
+   * - ``scan_en``, ``test_mode``
+     - 1
+   * - ``rst_n``, ``presetn``
+     - 1
+   * - ``clk``, ``pclk``
+     - 4 ns (250 MHz), in phase
+   * - ``scan_in``
+     - changes at most 1.0 ns after an edge
+   * - ``scan_out``
+     - valid from 1.0 ns before the next edge
+
+The budgets at the cluster pins count from the mean clock arrival, as in
+``shift`` timing. Flops shift on the rising edge. The bit driven on
+``scan_in[k]`` appears on ``scan_out[k]`` after as many edges as the chain
+has flops, inverted when the chain's parity is odd. Chain 59 runs on
+``pclk`` and all others on ``clk``.
+
+Capture
+~~~~~~~
+
+* ``scan_en`` goes to 0 and ``test_mode`` stays at 1. Every scan flop then
+  takes its functional input, and every clock gate follows its functional
+  enable.
+* ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and
+  ``presetn`` reach the reset logic of the flops without synchronization.
+  They are held at 1 for a functional capture. The four synchronizer flops are on no chain.
+* The 20 macros are on no chain, so their read data is not set by shifting
+  and must be treated as unknown.
+* Hold is not timed between ``clk`` and ``pclk`` in any mode, so a capture
+  pulses one of the two clocks only.
+* ``scan_en`` is held by case analysis in every signed-off mode, so its own
+  delay to the flops is not timed. It must change while the clocks are
+  stopped.
+* Capture is not a signed-off mode. The functional paths are timed at
+  892.8 ps in ``func``, so a capture at 4 ns has margin on them, but the
+  reset paths through the bypass are not covered there, because
+  ``test_mode`` is 0 in ``func``.
+
+BIST from APB
+~~~~~~~~~~~~~
+
+#. Poll ``STATUS`` (0x004) until ``core_reset`` is 0.
+#. Write ``BIST_CTRL`` (0x008) with ``start`` (bit 0) set. The access waits
+   until the core domain has taken the start. ``bist_busy`` is then set, and
+   ``bist_done``, ``bist_aborted``, ``BIST_FAIL`` and ``tables_valid`` are
+   cleared.
+#. Poll ``STATUS`` until ``bist_done`` is 1, with ``bist_busy`` back at 0.
+#. Read ``BIST_FAIL`` (0x00C). A set bit ``5s+m`` marks macro ``m`` of slice
+   ``s`` as failing (table under Memory BIST), and 0 is a pass.
+#. Load the tables again.
+
+The core domain starts the test only after the slices, the crossbar and the
+lane-data queues have drained, so ``l1_gnt`` and ``filt_ready`` must let the
+traffic in flight leave. The run times are given under Memory BIST, against
+a limit of 12,000 core cycles.
+
+A ``BIST_FAIL`` of 0 is a pass only with ``bist_done`` at 1 and
+``bist_aborted`` at 0, because the start clears it and an aborted run leaves
+it cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - during a run
+     - effect
+   * - second ``BIST_CTRL`` write with ``start``
+     - completes with ``apb_pslverr`` and has no effect, and the run goes on
+   * - ``LOAD_CMD`` write
+     - completes with ``apb_pslverr`` and has no effect
+   * - ``BIST_CTRL`` write with ``start`` clear
+     - completes and does nothing
+   * - core reset (``rst_n``)
+     - aborts the run. ``STATUS.core_reset`` is set until the APB side has seen the reset, and that side then ends the run with ``bist_aborted`` 1 and ``bist_busy`` 0. ``tables_valid`` stays cleared, and the macros keep what the test wrote.
+   * - APB reset (``presetn``)
+     - clears every APB register (``BIST_FAIL`` and the BIST flags included) and drops a waiting access. The core domain finishes its run, and a start made meanwhile waits until it has. The test must be started again for a result.

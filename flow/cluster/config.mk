@@ -67,7 +67,8 @@ export MAX_ROUTING_LAYER = M7
 export TFE_SCAN_EXCLUDE = u_reset_sync_core.* u_reset_sync_apb.*
 export TFE_SCAN_DOMAINS = clk 48 11 pclk 59 1
 export TFE_SCAN_CHAIN_LIMIT = 800
-export TFE_SCAN_RECORD = $(WORK_HOME)/scan_chains.txt
+# One record a variant, beside its databases
+export TFE_SCAN_RECORD = $(WORK_HOME)/results/asap7/cluster/$(FLOW_VARIANT)/scan_chains.txt
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20

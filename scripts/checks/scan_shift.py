@@ -179,6 +179,52 @@ def shift_isolation(args, netlist):
     return problems
 
 
+# TEST DESCRIPTION
+# The hand-off's description names every chain of each level with its flops in shift order. A chain of a
+# slice instance at the cluster lists no flops of its own and takes the slice chain's under the instance path.
+def described_chains(args, description):
+    levels = [name for name in ("slice", "cluster") if description.get(name, {}).get("top") == args.top]
+    if not levels:
+        fail(args.top, f"{args.description} describes no level with top {args.top}")
+    slice_chains = {chain["chain"]: chain for chain in description["slice"]["chains"]}
+    expected = {}
+    for chain in description[levels[0]]["chains"]:
+        flops = chain.get("flops")
+        if flops is None:
+            flops = [f"{chain['instance']}.{name}" for name in slice_chains[chain["slice_chain"]]["flops"]]
+        expected[chain["chain"]] = dict(chain, flops=flops)
+    return expected
+
+
+def compare_description(args, chains, expected):
+    problems = []
+    traced = {chain["index"]: chain for chain in chains}
+    for index in sorted(set(traced) | set(expected)):
+        if index not in expected:
+            problems.append(f"chain {index} is in the netlist only")
+            continue
+        if index not in traced:
+            problems.append(f"chain {index} is in the description only")
+            continue
+        chain, wanted = traced[index], expected[index]
+        if wanted["scan_in"] != f"{args.scan_in}[{index}]":
+            problems.append(f"chain {index} starts at {args.scan_in}[{index}], described {wanted['scan_in']}")
+        if wanted["scan_out"] != f"{args.scan_out}[{chain['end']}]":
+            problems.append(f"chain {index} ends at {args.scan_out}[{chain['end']}], described {wanted['scan_out']}")
+        if chain["clocks"] != [wanted["clock"]]:
+            problems.append(f"chain {index} runs on {','.join(chain['clocks'])}, described {wanted['clock']}")
+        if bool(chain["parity"]) != wanted["inverting"]:
+            problems.append(f"chain {index} has parity {chain['parity']}, described "
+                            f"{'inverting' if wanted['inverting'] else 'not inverting'}")
+        if len(chain["flops"]) != wanted["length"] or len(wanted["flops"]) != wanted["length"]:
+            problems.append(f"chain {index} holds {len(chain['flops'])} flops, described {wanted['length']}")
+        for position, (found, named) in enumerate(zip(chain["flops"], wanted["flops"])):
+            if found != named:
+                problems.append(f"chain {index} position {position} is {found}, described {named}")
+                break
+    return problems
+
+
 # SIMULATION
 # The kit's flop models switch their outputs in the same time step as the clock, so a flop behind a deeper
 # clock tree would shift its neighbour's new bit. A copy with 10 ps on every Q and QN keeps the chains exact.
@@ -273,6 +319,7 @@ def main():
     parser.add_argument("--limit", type=int, default=800, help="longest chain allowed")
     parser.add_argument("--extra", type=int, default=64, help="pattern bits checked beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--description", help="test description of the hand-off; every chain must match it")
     parser.add_argument("--work", default="build/checks/scan_shift")
     args = parser.parse_args()
     args.clock = args.clock or ["clk", "pclk"]
@@ -281,7 +328,7 @@ def main():
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    for name in args.netlists + args.model:
+    for name in args.netlists + args.model + ([args.description] if args.description else []):
         if not Path(name).is_file():
             fail(args.top, f"missing input {name}")
 
@@ -303,6 +350,15 @@ def main():
     if isolation:
         fail(args.top, f"{len(isolation)} connections let {args.scan_in} or a shift select act with "
                        f"{args.scan_enable} low")
+
+    if args.description:
+        expected = described_chains(args, json.loads(Path(args.description).read_text()))
+        mismatches = compare_description(args, chains, expected)
+        for mismatch in mismatches[:20]:
+            print(f"  description: {mismatch}")
+        if mismatches:
+            fail(args.top, f"{len(mismatches)} differences from {args.description}")
+        print(f"  description: {len(expected)} chains match {args.description}")
 
     cycles = simulate(args, work, netlist, chains)
 

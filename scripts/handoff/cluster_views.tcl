@@ -1,0 +1,15 @@
+read_db $::env(HANDOFF_ODB)
+set out $::env(HANDOFF_DIR)
+
+# ABSTRACT
+# The obstructions follow the drawn metal rather than blocking whole layers, so that the reserved M6 tracks
+# stay open to the chip's router over the whole cluster.
+write_abstract_lef $out/tfe_cluster.lef
+
+# PARASITICS
+# The kit has one set of extraction rules, so the three corners' files come from the same wires and rules.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+foreach corner {slow typical fast} {
+    write_spef $out/tfe_cluster_$corner.spef
+}

@@ -1,0 +1,21 @@
+module described_chain (clk, rst_n, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input test_mode;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+ input data_in;
+ output data_out;
+ wire q0, q1, q2, q3, q4, d1, d3;
+ SDFHx1_ASAP7_75t_R \stage_reg[0]  (.CLK(clk), .D(data_in), .QN(q0), .SE(scan_en), .SI(scan_in[0]));
+ NAND2xp5_ASAP7_75t_R g1 (.A(q0), .B(rst_n), .Y(d1));
+ SDFHx1_ASAP7_75t_R \stage_reg[1]  (.CLK(clk), .D(d1), .QN(q1), .SE(scan_en), .SI(q0));
+ BUFx2_ASAP7_75t_R out_0 (.A(q1), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_R \queue_reg[0]  (.CLK(clk), .D(q1), .QN(q2), .SE(scan_en), .SI(scan_in[1]));
+ XOR2xp5_ASAP7_75t_R g3 (.A(q2), .B(q0), .Y(d3));
+ SDFHx1_ASAP7_75t_R \queue_reg[1]  (.CLK(clk), .D(d3), .QN(q3), .SE(scan_en), .SI(q2));
+ SDFHx1_ASAP7_75t_R \queue_reg[2]  (.CLK(clk), .D(q3), .QN(q4), .SE(scan_en), .SI(q3));
+ BUFx2_ASAP7_75t_R out_1 (.A(q4), .Y(scan_out[1]));
+ assign data_out = q4;
+endmodule
