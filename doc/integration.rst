@@ -18,8 +18,11 @@ Placing the cluster
   free of signal and supply metal over the whole cluster. The shader cores'
   load and store buses can use those tracks across the cluster.
 * The cluster is fed from M9 at its bump model: VDD and VSS pads 16 um wide
-  on a 100 um pitch for each rail, interleaved. The pad centres are in
-  ``flow/cluster/bumps.txt`` (generated with the floorplan).
+  in a checkerboard on a 50 um grid, so that each rail repeats every 100 um
+  along rows and columns, 17 pads a rail. Each pad lands on the three (VDD) or
+  four (VSS) 1.44 um M9 straps of its rail that run under it; no M9 shape is
+  wider than a strap. The pad centres are in ``flow/cluster/bumps.txt``
+  (generated with the floorplan).
 
 Clocks and timing
 -----------------
@@ -47,6 +50,44 @@ Clocks and timing
   trunk and delays the spine's tree until the middle register of every slice
   arrives with the spine's registers. A chip-level clock must reach
   ``clk`` with one insertion delay for the whole cluster.
+
+Partition budgets
+-----------------
+
+The slice is timed alone against budgets at its pins, counted from the mean
+clock arrival at its own registers. They follow from the cluster's budgets
+and from what lies between a slice pin and a cluster pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice edge
+     - func and bist, in and out
+     - shift, in and out
+     - derivation
+   * - outer (``quad_*``)
+     - 500 ps
+     - 2.0 ns
+     - The cluster gives ``quad_*`` 400 ps each way. The top's port buffer
+       into 10 fF and its short wire to the slice's outer edge take up to
+       100 ps, which leaves the slice 500 ps.
+   * - spine (``req_*``, ``lane_*``, ``load_*``, ``bist_*``)
+     - 450 ps
+     - 2.0 ns
+     - The slice and the spine each get half of the 892.8 ps period; a spine
+       path's own register and wires are in the other half.
+   * - scan (``scan_in``, ``scan_out``)
+     - hold only
+     - 2.0 ns
+     - The cluster gives scan 1.0 ns each way at 4 ns, and the run between
+       the south edge and the slice's edge, up to the north slices, gets
+       1.0 ns.
+
+The budgets hold in all four placements only if the cluster balances each
+slice's middle register to the spine's mean arrival, which its tree does
+(``doc/plan.rst``, Cluster clock). Flat timing (``make flat-timing``) times
+the routed cluster with the slice's own netlist and SPEF under each of the
+four instances, R0 and MY, north and south.
 
 Hand-off views
 --------------

@@ -96,6 +96,8 @@ Other targets:
 | `make -C flow cluster-check` | floorplan, reservation, pin, layer and SLVT checks on the routed cluster |
 | `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
+| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, runs `signoff run` at both levels and the own checks on the final databases, and prints one line per level and check (`scripts/signoff.sh`) |
+| `make handoff`, `make handoff-check` | writes the hand-off views of both levels into `build/handoff` and checks its constraints and scan description against the final netlists (`doc/integration.rst`) |
 
 ## RTL freeze
 
@@ -111,9 +113,12 @@ Changes since the freeze:
 |---|---|---|
 | de28eb3 | the fault package of the macro models finds macros in a flattened gate-level netlist | gate-level `bist_fault` read `BIST_FAIL` as 0 on both netlists |
 | 009b5f0 | `line_merge` reads element-then-bit selects of its packed registers through unpacked copies | the four-state reset simulation stopped, since Icarus refuses those selects |
+| 1ff1132 | the spine's lane-data head gates and the crossbar's bank output and skid gates open on registered terms; `filt_ready` and `l1_gnt` select the data behind them | r08 sign-off: worst setup path -17.9 ps at SS into the enable of `u_lane_output.g_slice[3].u_queue.u_head_gate` from `filt_ready[3]` |
 
-Neither changes the logic. The slice's `equiv` and `rtl` checks compare its
-netlist, synthesized before 009b5f0, with the RTL after it.
+The first two do not change the logic. The slice's `equiv` and `rtl` checks
+compare its netlist, synthesized before 009b5f0, with the RTL after it. The
+third changes no port behaviour, depth or latency; its second reading is
+row R2-7 of `doc/design_review.rst`.
 
 ## Layout of the repository
 
