@@ -184,7 +184,7 @@ CLUSTER = $(CLUSTER_FLOW) FLOW_VARIANT=$(CLUSTER_VARIANT)
 CLUSTER_BUILD = $(ROOT)/build/flow/cluster
 
 .PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-timing cluster-image cluster-ci cluster-clean \
-	cluster-cts cluster-grt cluster-route cluster-eco cluster-repair-eco cluster-skew-eco cluster-final cluster-gds cluster-routed-image cluster-check
+	cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco cluster-final cluster-gds cluster-routed-image cluster-check
 
 cluster-floorplan-plan:
 	python3 $(FLOW_DIR)/floorplan/cluster_floorplan.py --slice $(CLUSTER_SLICE_VIEWS)/tfe_slice.lef
@@ -232,14 +232,6 @@ cluster-eco:
 	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb \
 		--swaps $(CLUSTER_RESULTS)/5_4_eco_swaps.txt --out $(CLUSTER_RESULTS)/5_2_route.odb
-	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
-
-# Hold and slew round on the routed database: buffers and resizing, with the touched nets routed again.
-export TFE_ECO_HOLD_MARGIN ?= 5
-
-cluster-repair-eco:
-	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_repair_eco.odb
-	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_repair_eco.tcl RUN_LOG_NAME_STEM=5_6_repair_eco
 	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Port-skew round on the routed database, as the slice's, after the threshold swaps.

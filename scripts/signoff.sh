@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 SLICE_STAGES="slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-skew-eco
 	slice-pins slice-final slice-gds slice-views"
-CLUSTER_STAGES="cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-repair-eco
+CLUSTER_STAGES="cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco
 	cluster-skew-eco cluster-final cluster-gds"
 LOGS=build/logs/signoff
 STATUS=$LOGS/status.txt
