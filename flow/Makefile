@@ -184,7 +184,7 @@ CLUSTER = $(CLUSTER_FLOW) FLOW_VARIANT=$(CLUSTER_VARIANT)
 CLUSTER_BUILD = $(ROOT)/build/flow/cluster
 
 .PHONY: cluster-floorplan-plan cluster-synth cluster-floorplan cluster-place cluster-timing cluster-image cluster-ci cluster-clean \
-	cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco cluster-final cluster-gds cluster-routed-image cluster-check
+	cluster-cts cluster-grt cluster-route cluster-strap-trim cluster-eco cluster-skew-eco cluster-final cluster-gds cluster-routed-image cluster-check
 
 cluster-floorplan-plan:
 	python3 $(FLOW_DIR)/floorplan/cluster_floorplan.py --slice $(CLUSTER_SLICE_VIEWS)/tfe_slice.lef
@@ -233,6 +233,12 @@ cluster-eco:
 	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb \
 		--swaps $(CLUSTER_RESULTS)/5_4_eco_swaps.txt --out $(CLUSTER_RESULTS)/5_2_route.odb
 	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The core-edge trim of post_pdn.tcl on a routed database whose grid was built before it.
+cluster-strap-trim:
+	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_trim.odb
+	TFE_DB_IN=$(CLUSTER_RESULTS)/5_2_route_before_trim.odb TFE_DB_OUT=$(CLUSTER_RESULTS)/5_2_route.odb \
+		TFE_DB_SCRIPT=$(FLOW_DIR)/cluster/strap_trim.tcl $(OPENROAD) $(FLOW_DIR)/scripts/apply_to_db.tcl
 
 # Port-skew round on the routed database, as the slice's, after the threshold swaps.
 cluster-skew-eco:

@@ -1,4 +1,5 @@
 set ::env(TFE_SUPPLY_PINS) M9
+source $::env(TFE_ROOT)/flow/cluster/strap_trim.tcl
 source $::env(TFE_ROOT)/flow/scripts/m6_straps.tcl
 source $::env(TFE_ROOT)/flow/scripts/m7_landing.tcl
 
