@@ -306,7 +306,9 @@ within 14 mV.
   about 1.4 ohm a square per rail at M7's 0.40 ohm a square, since the kit
   gives M8 and M9 none). A pad lands on the three VDD or four VSS straps that
   run under it. No M9 shape is wider than its strap, below the 2 um maximum
-  (M9.W.5 failed on r08's 16 um pad shapes).
+  (M9.W.5 failed on r08's 16 um pad shapes). A strap that would cross the
+  core's edge is left out, and M7 ends at the core, so that the pins on the
+  north and south edges stay reachable on M7.
 * M7 keeps its 0.544 um straps at 3.072 um a rail, because M7 is also the top's
   signal layer over the slices. A strap only carries current across the
   2.5 um between M8 straps of its rail.
