@@ -107,3 +107,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0 (router)
      - 5,153
      - ``r08_full_pass.rst``
+   * - r09
+     - slice
+     - r08 slice with segmented supply pins, signed off
+     - +8.26
+     - 0
+     - +8.95
+     - 0
+     - 0
+     - 7,045
+     - ``r09_closure.rst``
+   * - r09
+     - cluster
+     - detailed route (151 violations, 147 at strap ends, trimmed after)
+     - +0.007 (global route)
+     - 0
+     - met (global route, 10 ps margin)
+     - 0
+     - 151 (router)
+     -
+     - ``r09_closure.rst``
