@@ -16,15 +16,19 @@ The routed cluster of runs/r08: four slices, left R0 and right MY, around the
 spine (`make -C flow cluster-routed-image`). The slice layouts are in
 `doc/slice_placed.png` and `doc/slice_routed.png`.
 
-**Status: the slice is signed off; the cluster is not.** The slice was
-rebuilt from synthesis to GDS and its whole sign-off run ends SIGNOFF PASS
-(runs/r08). The cluster's state is given in the table and under Open.
+**Status: the slice is signed off; the cluster is not.** The slice's whole
+sign-off run ends SIGNOFF PASS (runs/r08, and again in runs/r09 with its
+supply pins drawn in segments). The cluster's last whole sign-off run is
+r08's (SIGNOFF FAIL). The r09 rebuild of the cluster, which takes each r08
+miss at its cause (grid, tree, scan order, slice views, port-fed clock-gate
+enables, long nets), is routed but has no final database or sign-off run yet
+(runs/r09).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/slice.toml --record`, runs/r08 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/slice.toml --record`, runs/r09 (27 checks in runs/r08) |
 | clock, slice routed | 892.8 ps at SS | setup +8.26 ps, hold +8.95 ps (every mode and corner) | sign-off, runs/r08 |
 | slice electrical | Liberty limits | 19 of 19 items pass | sign-off, runs/r08 |
 | slice port skew | 44.6 ps | within the limit (flow: -22.9 to +39.1 ps at SS) | sign-off, `slice-skew-eco`, runs/r08 |
@@ -38,14 +42,15 @@ rebuilt from synthesis to GDS and its whole sign-off run ends SIGNOFF PASS
 | SLVT share, slice | 28% | 11.2% | `make -C flow slice-check-final`, runs/r08 |
 | scan chain length | 800 flops | slice 548, 12 chains (final netlist, scan shift passes) | `scan_shift.py`, runs/r08 |
 | slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, runs/r08 |
-| slice IR drop | sign-off limit | passes | sign-off, runs/r08 |
+| slice IR drop | 1.0% share of 3% | 0.90% on each rail | sign-off, runs/r09 |
 | slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r08 |
 | slice four-state reset | no unknown control output | 7 control bits known | `reset_x.py` on the final netlist, runs/r08 |
 | sign-off, cluster | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; ir and drc fail, slack, clocks and electrical open under their rows (rows for ir and drc were added after the run) | `signoff run signoff/cluster.toml --record`, runs/r08 |
 | clock, cluster routed | 892.8 ps at SS | setup -17.9 ps (one clock-gate enable from `filt_ready[3]`), hold -9.9 ps at FF (65 endpoints), -7.5 ps at SS, -4.5 ps at TT, on the slices' Liberty views | sign-off, runs/r08 |
 | cluster electrical | Liberty limits | 16 of 19 items; five pins over 320 ps of slew at SS, worst `_16950_/Y` 358.8 ps | sign-off, runs/r08 |
-| cluster port skew | 44.6 ps | 75.8 ps at SS, 72 of 1,144 port registers over (28 at FF); the flow's own count was 407 of 1,496 | sign-off, runs/r08 |
-| cluster IR drop | 2% | 5.75% VDD, 6.90% VSS, inside slices 2 and 3 | sign-off, runs/r08 |
+| cluster port skew | 44.6 ps | 75.8 ps at SS, 72 of 1,144 port registers over (r08 sign-off); after the r09 tree every port register lies within -21.3 to +13.5 ps of the mean (flow) | sign-off, runs/r08; flow, runs/r09 |
+| cluster hold repair at the tree | a few hundred buffers | 702 buffers and hold met with the 10 ps margin, then 88 at global route (r08: 6,629 and 541) | flow, runs/r09 |
+| cluster IR drop | 2% | 5.75% VDD, 6.90% VSS, inside slices 2 and 3 (r08 sign-off); the r09 grid reads 0.44% and 0.37% in the flow's estimate on its floorplan, not yet signed off | sign-off, runs/r08; `flow/scripts/ir_estimate.tcl`, runs/r09 |
 | cluster DRC | no marker | 7 markers of M9.W.5 (M9 wider than 2 um) at the modelled bump sites | sign-off, runs/r08 |
 | cluster power | | 166.5 mW at TT, bench workload | sign-off, runs/r08 |
 | cluster routing | no DRC violation, M7 top signal layer | 0 violations after 8 iterations; signal routing up to M7, straps on M8 and M9 | runs/r08, `cluster-check` |
@@ -89,10 +94,10 @@ Other targets:
 | `make cases` | writes the bench vectors in `tests/cases` from the reference model |
 | `make model` | runs the two Murphi models of the request link |
 | `make -C flow slice-ci` | the slice from a clean synthesis through placement and its checks |
-| `make -C flow slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-final slice-gds slice-views` | the slice from placement to GDS and its views |
+| `make -C flow slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-pins slice-final slice-gds slice-views` | the slice from placement to GDS and its views (`slice-pins` redraws the supply pins of a database routed before they were drawn in segments) |
 | `make -C flow slice-abstract`, `slice-grt-views` | early slice views from the placed slice and from its global route, so the cluster can start before the slice is routed |
 | `make -C flow slice-check`, `slice-check-final` | floorplan, reservation, pin, layer, scan-chain and SLVT checks on the placed and the routed slice |
-| `make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-gds` | the cluster from synthesis to GDS, on the slice's views (`CLUSTER_VARIANT=final` for the build of runs/r08) |
+| `make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco cluster-final cluster-gds` | the cluster from synthesis to GDS with its threshold-swap and port-skew rounds, on the slice's views (`CLUSTER_VARIANT=final` for the build of runs/r08, `r09` for runs/r09; `cluster-strap-trim` after `cluster-route` for a grid built before `strap_trim.tcl`) |
 | `make -C flow cluster-check` | floorplan, reservation, pin, layer and SLVT checks on the routed cluster |
 | `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
@@ -138,27 +143,39 @@ row R2-7 of `doc/design_review.rst`.
 
 ## Open
 
-- The cluster is not signed off. Its whole sign-off run on the routed
-  database is in runs/r08; the misses stand in `signoff/pending`: setup at
-  one clock-gate enable fed from the `filt_ready` port (-17.9 ps on the
-  slices' views, +2.0 ps flat), hold at slice 0's lane-data paths into the
-  spine (-9.9 ps at FF on the views; -25.9 ps at SS and -19.1 ps at FF in
-  flat timing), slew on five nets (up to 358.8 ps against 320), and port
-  skew at 72 of 1,144 spine port registers (75.8 ps at SS). IR drop
-  (5.75% and 6.90% against 2%) and seven M9 width markers at the modelled
-  bump sites failed the run and were given rows after it. The spine's tree and hold repair
-  were built on the slices' global-route views, whose registers sit 12 to
-  21 ps later than the routed slice's; the next build of the cluster's tree
-  should read the routed views. No hold, slew or port-skew round on the
-  routed database is scripted at the cluster yet, and the grid from the M9
-  bumps down to the slices is not sized for the drop.
-- Flat timing (`make flat-timing`) fails on those hold paths in func and
-  bist; it is kept as a listed miss. The 18 ps between its hold reading and
-  sign-off's reading on the views was not traced.
-- The clock-gate enables fed straight from the `filt_ready` and `l1_gnt`
-  ports stay the cluster's worst setup paths (r07, r08). Registering those
-  inputs before they reach an enable would remove them, at the cost of an
-  RTL change and a new synthesis.
+- The cluster is not signed off. Its last whole sign-off run (r08) failed
+  ir (5.75% and 6.90% against 2%) and drc (seven M9 width markers at the
+  modelled bumps), with setup (-17.9 ps at a clock-gate enable fed from
+  `filt_ready[3]`), hold (-9.9 ps at FF), slew (five nets up to 358.8 ps) and
+  port skew (72 of 1,144 registers) open under their rows in
+  `signoff/pending`, which still describe r08.
+- The r09 rebuild addresses each of those at its cause (runs/r09): a mesh on
+  M8 and M9 with 17 pads a rail and the slices' pins in segments (estimate
+  0.44% and 0.37%), leaves balanced and scan chains ordered along the tree
+  (702 hold buffers, port registers within -21.3 to +13.5 ps), the slice
+  views written without derates and with the real clock edge, the port-fed
+  enables taken out in the RTL, and long nets buffered. Its detailed route
+  ended at 151 router violations, 147 of them at M7 strap ends on the
+  north edge that `make -C flow cluster-strap-trim` removes; the threshold
+  swaps, final database, GDS, sign-off and flat timing of r09 are the next
+  steps.
+- Flat timing (`make flat-timing`) failed on hold at slice 0's lane-data
+  paths in r08 (-25.9 ps at SS). The 18 ps between it and sign-off's reading
+  on the views was traced to the views (runs/r09); the views are now written
+  without the slice's derates and with the pin's clock edge, and the flow
+  repairs against the slices' arcs taken 10% early. A view still holds the
+  late delay in each table, so flat timing remains the measure at the slice
+  edges.
+- No hold or slew round with rerouting exists at the cluster: the one tried
+  on r08's routed database lost the routing (runs/r09). The port-skew round
+  (`cluster-skew-eco`) swaps clock cells both ways and has not run on a
+  routed cluster yet.
+- `make signoff` rebuilds both levels serially; on this machine that is
+  more than one session, and it has not been run end to end.
+- The bench's random draws come from one shared generator in several models,
+  so a change that reorders the simulator's processes changes the stimulus
+  of a seed (seen on the r09 RTL change); the checks stay valid, but two
+  builds do not see identical traffic.
 - Four of 20,678 compare points of the slice's `rtl` check rest on 20,000
   random cycles rather than a proof (`u_line_merge.s10_lane_slot`).
 - Mutant survivors that no input reaches are listed with their reasons in
