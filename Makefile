@@ -101,6 +101,7 @@ checks-bad:
 		--work build/checks/bad_handoff_sdc
 	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/described_chain.v --top described_chain \
 		--description tests/cases/bad_scan/described_chain.json --work build/checks/bad_scan_described
+	! $(PYTHON) scripts/signoff_summary.py --status tests/cases/bad_summary/status.txt
 
 # HAND-OFF
 # Views of the last complete build of each level, the cluster's named by its variant

@@ -7,7 +7,7 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reports", nargs="+")
+    parser.add_argument("reports", nargs="*")
     parser.add_argument("--status", required=True)
     args = parser.parse_args()
 
