@@ -239,6 +239,7 @@ cluster-strap-trim:
 	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_trim.odb
 	TFE_DB_IN=$(CLUSTER_RESULTS)/5_2_route_before_trim.odb TFE_DB_OUT=$(CLUSTER_RESULTS)/5_2_route.odb \
 		TFE_DB_SCRIPT=$(FLOW_DIR)/cluster/strap_trim.tcl $(OPENROAD) $(FLOW_DIR)/scripts/apply_to_db.tcl
+	$(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Port-skew round on the routed database, as the slice's, after the threshold swaps.
 cluster-skew-eco:
