@@ -23,9 +23,13 @@ foreach net_name {VDD VSS} {
             }
         }
 
-        # Vias onto or from a removed strap lie within its height.
+        # Vias onto or from a removed strap lie within its height and have M8 as one of their layers.
         foreach shape [$wire getWires] {
             if {![$shape isVia]} {
+                continue
+            }
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+            if {[$via getBottomLayer] ne $m8 && [$via getTopLayer] ne $m8} {
                 continue
             }
             foreach span $outside {
