@@ -263,17 +263,60 @@ placement, 8 for the tree and global route, 12 for the detailed route.
      -
      -
      - 10,802 / 2,161 / 1,504 / 171 / 151 violations after iterations 0
-       to 4, then 151 in every later iteration
+       to 4, 151 to iteration 11, 20 at iteration 20, 11 at iteration 24
 
-Of the 151 violations left, 147 lie on M7 at y = 352.80 um, between the
+Of the 151 violations at iteration 5, 147 lay on M7 at y = 352.80 um, between the
 north pins' wires and the ends of the VSS M7 straps. pdngen had put the last
 VSS M8 strap of the new mesh across the core's north edge (351.36 to
 352.80 um against a core top of 352.35 um), and every VSS M7 strap ran up to
-it. ``flow/cluster/strap_trim.tcl`` removes such a strap with its vias and
-ends M7 at the core; ``post_pdn.tcl`` now runs it, and ``make -C flow
-cluster-strap-trim`` applies it to r09's routed database. The other four are
-M6 spacing between a clock net and the M6 reservation's obstruction in the
-spine.
+it. ``flow/cluster/strap_trim.tcl`` removes such a strap with the vias that
+touch it and ends M7 at the core; ``post_pdn.tcl`` now runs it, and ``make -C
+flow cluster-strap-trim`` applies it to r09's routed database (1 strap,
+135 vias, 84 M7 straps). A first version also removed the rail vias of the
+top rows in that height, which left their VSS unconnected (PSM-0069 in the
+estimate); it was caught before the final stage and corrected. The route
+itself ended at iteration 24 with 11 violations, all at those strap ends
+(2 h 31 min on 12 threads). On the trimmed routed database the grid estimate
+reads 0.43% (VDD) and 0.37% (VSS).
+
+Routed, before any round
+------------------------
+
+``make -C flow cluster-strap-trim cluster-final cluster-gds
+CLUSTER_VARIANT=final`` (r09 was renamed ``final``; r08's build is now
+variant ``r08``). The flow's final report, on the routed and extracted
+database::
+
+    worst slack max -41.58
+    worst slack min 6.69
+    tns max -2228.51
+    Port skew routed clk slow: 1489 port registers -32.1 to +19.4 ps about the mean, limit 44.6, 0 over
+    Port skew routed clk fast: 1489 port registers -33.3 to +19.8 ps about the mean, limit 44.6, 0 over
+
+The worst setup paths run from the crossbar queues' ``head_data`` flops
+(``SDFHx1``, whose output now also feeds its own hold select and reaches
+196 ps of slew on 15 fF) through the line compare into the bank output
+registers, -41.6 ps at ``u_l1_crossbar.g_bank[4].out_request[65]``. Global
+route had read them at +0.007 ps; routing cost them about 40 ps, as it cost
+r08's crossbar paths about 30 ps.
+
+Flat timing (``make flat-timing`` with the flow's ``6_final.v`` and
+``6_final.spef`` and the slice's sign-off netlist and SPEF in each instance,
+before the threshold swaps)::
+
+      mode   corner  setup WNS  setup TNS   hold WNS   hold TNS  (ns)
+      func   SS        -0.0416    -1.7835     0.0173     0.0000
+      func   FF              -          -     0.0006     0.0000
+      bist   SS        -0.0416    -1.7871     0.0173     0.0000
+      bist   FF              -          -     0.0006     0.0000
+      shift  SS         2.2330     0.0000     0.0309     0.0000
+      shift  FF              -          -     0.0098     0.0000
+    flat_timing FAIL tfe_cluster: 2 problems in 6 sessions; worst setup -0.0416 ns (func SS), worst hold 0.0006 ns (func FF)
+
+Hold is met flat in every mode and corner (r08: -25.9 ps at SS and
+-19.1 ps at FF); setup misses by the crossbar paths above.
+``make -C flow cluster-check CLUSTER_VARIANT=final`` passes (reserved M6
+tracks, pins, layers, straps on M8 and M9, SLVT 10.5% of 30,838 own cells).
 
 A hold and slew round with rerouting (``route_repair_eco.tcl``) was tried on
 r08's routed database: it placed 188 hold buffers and resized one cell, but
@@ -283,11 +326,12 @@ first iteration and was stopped. The script was removed.
 Open
 ----
 
-* r09 has no threshold-swap round, final database, GDS or sign-off run yet.
-  The next steps are ``make -C flow cluster-strap-trim cluster-eco
-  cluster-skew-eco cluster-final cluster-gds CLUSTER_VARIANT=r09``, then
-  ``signoff run signoff/cluster.toml`` with the files pointed at r09 (or r09
-  renamed ``final``) and ``make flat-timing``.
+* r09 has no threshold-swap round and no whole sign-off run yet. Setup
+  misses by 41.6 ps on the crossbar's compare paths after routing. The next
+  steps are ``make -C flow cluster-eco cluster-final cluster-gds`` on the
+  trimmed database and, if the swaps leave a miss, a setup margin at global
+  route for those paths or a stronger flop behind the compare, then the
+  whole sign-off.
 * The grid figures above are the flow's estimate; sign-off's ``ir`` and
   ``drc`` on r09 have not run.
 * The slices' views are still late-analysis tables, so flat timing is the

@@ -12,8 +12,9 @@ BIST and full scan.
 
 <img src="doc/cluster_routed.png" width="180" alt="routed cluster">
 
-The routed cluster of runs/r08: four slices, left R0 and right MY, around the
-spine (`make -C flow cluster-routed-image`). The slice layouts are in
+The routed cluster of runs/r09 (before its threshold-swap round): four
+slices, left R0 and right MY, around the spine (`make -C flow
+cluster-routed-image`). The slice layouts are in
 `doc/slice_placed.png` and `doc/slice_routed.png`.
 
 **Status: the slice is signed off; the cluster is not.** The slice's whole
@@ -59,7 +60,7 @@ enables, long nets), is routed but has no final database or sign-off run yet
 | SLVT share, cluster | 28% | 6.7% of 32,150 own cells | `cluster-check`, runs/r08 |
 | scan chains, cluster | 800 flops, every chain shifts | 60 chains, longest 637, all pass on the final netlists | `scan_shift.py`, runs/r08 |
 | cluster four-state reset | no unknown control output | 18 control bits known | `reset_x.py` on the final netlists, runs/r08 |
-| flat timing, both levels | met in func, bist and shift at SS and FF | setup met in all three modes (worst +1.7 ps, bist SS); hold misses in func and bist, -25.9 ps at SS (TNS -0.44 ns) and -19.1 ps at FF (TNS -2.25 ns), on slice 0's lane-data and request paths into the spine; shift met (+31.4 ps SS, +1.0 ps FF) | `make flat-timing`, runs/r08 |
+| flat timing, both levels | met in func, bist and shift at SS and FF | r09 routed, before the threshold swaps: hold met in every mode and corner (worst +0.6 ps, func FF); setup -41.6 ps in func and bist at SS (TNS -1.78 ns) on the crossbar's compare paths; shift met. r08: hold -25.9 ps at SS and -19.1 ps at FF | `make flat-timing`, runs/r09, runs/r08 |
 
 The bench and mutant figures come from `signoff run` on the committed
 testbench (runs/r06, and the whole slice run of r08). The slice figures come
