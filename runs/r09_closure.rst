@@ -318,6 +318,23 @@ Hold is met flat in every mode and corner (r08: -25.9 ps at SS and
 ``make -C flow cluster-check CLUSTER_VARIANT=final`` passes (reserved M6
 tracks, pins, layers, straps on M8 and M9, SLVT 10.5% of 30,838 own cells).
 
+Partial sign-off on the same database (``signoff run signoff/cluster.toml
+--only ir,grid,slack,electrical,corners,parasitics,drc --out ... -j 10``, not
+recorded)::
+
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row cluster:electrical:slew/*: remove the row
+    FAIL  slack        52 of 55 items passed
+            fail pending/hold/*: nothing fails under the pending row cluster:slack:hold/*: remove the row
+            fail setup/func/SS: -0.041576 ns (at least 0), u_l1_crossbar.g_port[6].u_queue.head_data[17]$_DFFE_PP_/QN to u_l1_crossbar.g_bank[4].out_request[65]$_DFFE_PP_/D; 169 of 16189 endpoints miss, by 1.868 ns in all
+            fail setup/bist/SS: (the same)
+    PASS  corners      14 of 14 items passed
+
+Slew and hold on the views now pass, so their rows left ``signoff/pending``;
+the setup row now describes the crossbar paths.
+
 A hold and slew round with rerouting (``route_repair_eco.tcl``) was tried on
 r08's routed database: it placed 188 hold buffers and resized one cell, but
 the incremental route that followed reported 501,573 violations 30% into its
