@@ -332,8 +332,15 @@ recorded)::
             fail setup/bist/SS: (the same)
     PASS  corners      14 of 14 items passed
 
-Slew and hold on the views now pass, so their rows left ``signoff/pending``;
-the setup row now describes the crossbar paths.
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row cluster:ir:*: remove the row
+            note: static, with ideal supplies: VDD at the 153 points of power.sources; VSS at the 204 points of power.sources
+
+The static drop is 0.71% on VDD and 0.73% on VSS (r08: 5.75% and 6.90%;
+limit 2%), with the slice's own 0.90% within its 1.0% share. Slew, hold and
+IR drop now pass, so their rows left ``signoff/pending``; the setup row now
+describes the crossbar paths. The drc check was still running when this
+record was written, so the M9.W.5 row stays until it is measured.
 
 A hold and slew round with rerouting (``route_repair_eco.tcl``) was tried on
 r08's routed database: it placed 188 hold buffers and resized one cell, but
@@ -349,8 +356,8 @@ Open
   trimmed database and, if the swaps leave a miss, a setup margin at global
   route for those paths or a stronger flop behind the compare, then the
   whole sign-off.
-* The grid figures above are the flow's estimate; sign-off's ``ir`` and
-  ``drc`` on r09 have not run.
+* Sign-off's ``drc`` on r09 has not finished; the M9 shapes are now at most
+  1.44 um wide, but the M9.W.5 row stays until the deck has read them.
 * The slices' views are still late-analysis tables, so flat timing is the
   measure of hold at the slice edges; the 10% early derate in the flow is a
   margin, not a proof.

@@ -51,7 +51,8 @@ enables, long nets), is routed but has no final database or sign-off run yet
 | cluster electrical | Liberty limits | 16 of 19 items; five pins over 320 ps of slew at SS, worst `_16950_/Y` 358.8 ps | sign-off, runs/r08 |
 | cluster port skew | 44.6 ps | 75.8 ps at SS, 72 of 1,144 port registers over (r08 sign-off); after the r09 tree every port register lies within -21.3 to +13.5 ps of the mean (flow) | sign-off, runs/r08; flow, runs/r09 |
 | cluster hold repair at the tree | a few hundred buffers | 702 buffers and hold met with the 10 ps margin, then 88 at global route (r08: 6,629 and 541) | flow, runs/r09 |
-| cluster IR drop | 2% | 5.75% VDD, 6.90% VSS, inside slices 2 and 3 (r08 sign-off); the r09 grid reads 0.44% and 0.37% in the flow's estimate on its floorplan, not yet signed off | sign-off, runs/r08; `flow/scripts/ir_estimate.tcl`, runs/r09 |
+| cluster IR drop | 2% | 0.71% VDD, 0.73% VSS on the r09 routed database (r08: 5.75% and 6.90%) | `signoff run --only ir,...`, runs/r09 |
+| cluster slew and hold on the views | Liberty limits; 0 ps | pass on the r09 routed database (r08: five nets up to 358.8 ps; hold -9.9 ps at FF) | `signoff run --only slack,electrical,...`, runs/r09 |
 | cluster DRC | no marker | 7 markers of M9.W.5 (M9 wider than 2 um) at the modelled bump sites | sign-off, runs/r08 |
 | cluster power | | 166.5 mW at TT, bench workload | sign-off, runs/r08 |
 | cluster routing | no DRC violation, M7 top signal layer | 0 violations after 8 iterations; signal routing up to M7, straps on M8 and M9 | runs/r08, `cluster-check` |
@@ -145,11 +146,12 @@ row R2-7 of `doc/design_review.rst`.
 ## Open
 
 - The cluster is not signed off. Its last whole sign-off run (r08) failed
-  ir (5.75% and 6.90% against 2%) and drc (seven M9 width markers at the
-  modelled bumps), with setup (-17.9 ps at a clock-gate enable fed from
-  `filt_ready[3]`), hold (-9.9 ps at FF), slew (five nets up to 358.8 ps) and
-  port skew (72 of 1,144 registers) open under their rows in
-  `signoff/pending`, which still describe r08.
+  ir and drc, with setup, hold, slew and port skew open. A partial sign-off
+  of the r09 routed database (runs/r09) passes ir (0.71% and 0.73%), grid,
+  slew, hold, corners and parasitics; setup misses by 41.6 ps at SS on the
+  crossbar's compare paths before the threshold-swap round, and drc and
+  clocks were not measured. `signoff/pending` holds rows for setup, port
+  skew and the M9 width rule.
 - The r09 rebuild addresses each of those at its cause (runs/r09): a mesh on
   M8 and M9 with 17 pads a rail and the slices' pins in segments (estimate
   0.44% and 0.37%), leaves balanced and scan chains ordered along the tree
