@@ -22,8 +22,8 @@ sign-off run ends SIGNOFF PASS (runs/r08, and again in runs/r09 with its
 supply pins drawn in segments). The cluster's last whole sign-off run is
 r08's (SIGNOFF FAIL). The r09 rebuild of the cluster, which takes each r08
 miss at its cause (grid, tree, scan order, slice views, port-fed clock-gate
-enables, long nets), is routed but has no final database or sign-off run yet
-(runs/r09).
+enables, long nets), is routed to GDS before its threshold-swap round and
+has a partial sign-off run only (runs/r09).
 
 ## Targets
 
