@@ -1,44 +1,142 @@
 #!/bin/bash
 # Rebuilds both levels from synthesis to GDS, signs both off and runs the own checks on the final databases.
+#
+# The whole run takes longer than one working session on this machine (about 9 hours), so it resumes: each
+# step leaves a stamp, build/stamps/NAME.key, holding a key made from the step's name and command, the key
+# of the step before it, the tools' versions and the content (not the dates) of every tracked file the
+# build reads. A step whose stamp holds the same key is skipped; any other step runs again, and so does
+# every step after it. A step that stopped part-way has no stamp and runs again from its start: the steps
+# that change a routed database in place first restore it from the copy kept after the step before them.
 set -u
 cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
 
-SLICE_STAGES="slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-skew-eco
-	slice-pins slice-final slice-gds slice-views"
-CLUSTER_STAGES="cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco
-	cluster-skew-eco cluster-final cluster-gds"
 LOGS=build/logs/signoff
+STAMPS=build/stamps
 STATUS=$LOGS/status.txt
-mkdir -p $LOGS
+mkdir -p $LOGS $STAMPS
 : > $STATUS
 
-# Each step is logged on its own; a step that fails is recorded and the rest still run where they can.
+# KEYS
+# The build reads the RTL, the flow, the constraints and the memory models; sign-off and the own checks
+# read every tracked file but the documents and the run records.
+content_key() {
+    git ls-files -z -- "$@" | xargs -0 sha256sum | sha256sum | cut -d' ' -f1
+}
+TOOLS=$( (openroad -version; yosys -V; signoff --version) 2>&1 | sha256sum | cut -d' ' -f1)
+BUILD_KEY=$(echo "$TOOLS $(content_key rtl flow constraints models designs)" | sha256sum | cut -d' ' -f1)
+CHECK_KEY=$(echo "$TOOLS $(content_key . ':!doc' ':!runs' ':!README.md' ':!scripts/signoff.sh')" \
+    | sha256sum | cut -d' ' -f1)
+
+stage_key() {
+    # name, base key, previous step's name (or -), command
+    local name=$1 base=$2 prev=$3
+    shift 3
+    local prev_key=none
+    [ "$prev" != - ] && prev_key=$(cat $STAMPS/$prev.key 2>/dev/null || echo missing)
+    echo "$name $base $prev_key $*" | sha256sum | cut -d' ' -f1
+}
+
+# STEP RUNNER
+# step NAME BASE PREV KEEP -- COMMAND: KEEP is a database the step leaves (a copy is kept beside the stamp),
+# or '-'. A step whose predecessor kept a copy of the same file starts from that copy.
 step() {
-    local name=$1
-    shift
-    echo "$(date -u +%H:%M:%S) $name"
-    if "$@" > $LOGS/$name.log 2>&1; then
+    local name=$1 base=$2 prev=$3 keep=$4
+    shift 5
+    local key
+    key=$(stage_key $name $base $prev "$@")
+    if [ "$(cat $STAMPS/$name.key 2>/dev/null)" = "$key" ]; then
+        echo "$(date -u +%H:%M:%S) $name: stamp matches, skipped"
         echo "$name PASS" >> $STATUS
+        return 0
+    fi
+    rm -f $STAMPS/$name.key
+    if [ "$prev" != - ] && [ -f $STAMPS/$prev.keep ]; then
+        cp "$STAMPS/$prev.keep" "$(cat $STAMPS/$prev.keep_path)"
+    fi
+    echo "$(date -u +%H:%M:%S) $name"
+    local start=$SECONDS
+    if "$@" > $LOGS/$name.log 2>&1; then
+        if [ "$keep" != - ]; then
+            cp "$keep" $STAMPS/$name.keep
+            echo "$keep" > $STAMPS/$name.keep_path
+        fi
+        echo "$key" > $STAMPS/$name.key
+        echo "$name PASS" >> $STATUS
+        echo "$(date -u +%H:%M:%S) $name done in $(( (SECONDS - start) / 60 )) min"
     else
         echo "$name FAIL" >> $STATUS
+        echo "$(date -u +%H:%M:%S) $name FAILED, see $LOGS/$name.log"
         return 1
     fi
 }
 
 # BUILD
-# Thread counts are fixed, so that a rerun repeats.
-step slice-flow make -f flow/Makefile NUM_CORES=8 $SLICE_STAGES || exit 1
-step cluster-flow make -f flow/Makefile NUM_CORES=8 CLUSTER_VARIANT=final $CLUSTER_STAGES || exit 1
+# Thread counts are fixed, so that a rerun repeats: 8 for the slice, 10 for the cluster, whose stages run
+# beside the slice's sign-off (4 jobs).
+SLICE="make -f flow/Makefile NUM_CORES=8"
+CLUSTER="make -f flow/Makefile NUM_CORES=10 CLUSTER_VARIANT=final"
+SLICE_RESULTS=build/flow/slice/results/asap7/slice/base
+CLUSTER_RESULTS=build/flow/cluster/results/asap7/cluster/final
 
-# SIGN-OFF
-step signoff-slice signoff run signoff/slice.toml -j 6 --record
-step signoff-cluster signoff run signoff/cluster.toml -j 12 --record
+slice_flow() {
+    local prev=- s
+    for s in slice-synth slice-floorplan slice-place slice-cts slice-grt; do
+        step $s $BUILD_KEY $prev - -- $SLICE $s || return 1
+        prev=$s
+    done
+    # The routed database is kept after each step that changes it, so that the next starts from it.
+    for s in slice-route slice-eco slice-skew-eco; do
+        step $s $BUILD_KEY $prev $SLICE_RESULTS/5_2_route.odb -- $SLICE $s || return 1
+        prev=$s
+    done
+    for s in slice-pins slice-final slice-gds slice-views; do
+        step $s $BUILD_KEY $prev - -- $SLICE $s || return 1
+        prev=$s
+    done
+}
 
-# OWN CHECKS
-step scan-shift make scan-shift
-step reset-x make reset-x-final
-step flat-timing make flat-timing
-step slice-floorplan make -f flow/Makefile slice-check-final
-step cluster-floorplan make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
+cluster_flow() {
+    local prev=slice-views s
+    for s in cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt; do
+        step $s $BUILD_KEY $prev - -- $CLUSTER $s || return 1
+        prev=$s
+    done
+    for s in cluster-route cluster-eco cluster-skew-eco; do
+        step $s $BUILD_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- $CLUSTER $s || return 1
+        prev=$s
+    done
+    for s in cluster-final cluster-gds; do
+        step $s $BUILD_KEY $prev - -- $CLUSTER $s || return 1
+        prev=$s
+    done
+}
+
+# SIGN-OFF AND OWN CHECKS
+slice_signoff() {
+    step signoff-slice $CHECK_KEY slice-views - -- signoff run signoff/slice.toml -j 4 --record
+}
+
+slice_flow || { echo "slice build failed"; }
+if grep -q "slice-views PASS" $STATUS; then
+    cluster_flow &
+    cluster_pid=$!
+    slice_signoff &
+    slice_signoff_pid=$!
+    wait $cluster_pid $slice_signoff_pid
+fi
+if grep -q "cluster-gds PASS" $STATUS; then
+    step signoff-cluster $CHECK_KEY cluster-gds - -- signoff run signoff/cluster.toml -j 12 --record
+    step scan-shift $CHECK_KEY signoff-cluster - -- make scan-shift
+    step reset-x $CHECK_KEY signoff-cluster - -- make reset-x-final
+    step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
+    step slice-floorplan $CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
+    step cluster-floorplan $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
+fi
+
+# A step that was not reached is listed as NOTRUN, which the summary counts as a failure.
+for name in signoff-slice signoff-cluster scan-shift reset-x flat-timing slice-floorplan cluster-floorplan; do
+    grep -q "^$name " $STATUS || echo "$name NOTRUN" >> $STATUS
+done
 
 python3 scripts/signoff_summary.py --status $STATUS build/signoff/slice/report.json build/signoff/cluster/report.json
