@@ -127,3 +127,13 @@ One row per run that decided something. Slack is at SS in ps against the
      - 151 (router)
      -
      - ``r09_closure.rst``
+   * - r09
+     - cluster
+     - routed after 144 threshold swaps; flat timing passes; whole sign-off stopped by the machine's shutdown before clocks and drc
+     - +8.66 (flow)
+     - 0
+     - +6.69 (flow)
+     - 0
+     - not measured (clocks and drc unfinished)
+     -
+     - ``r09_closure.rst``

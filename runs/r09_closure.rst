@@ -347,17 +347,64 @@ r08's routed database: it placed 188 hold buffers and resized one cell, but
 the incremental route that followed reported 501,573 violations 30% into its
 first iteration and was stopped. The script was removed.
 
+Threshold-swap round
+--------------------
+
+``make -C flow cluster-eco CLUSTER_VARIANT=final NUM_CORES=12`` on the
+trimmed routed database (the database before the round kept as
+``5_2_route_before_eco.odb``), then ``cluster-final cluster-gds
+cluster-routed-image``. The round swapped 144 cells between thresholds and
+resized none, so no wire changed. The flow's final report::
+
+    worst slack max 8.66
+    worst slack min 6.69
+    tns max 0.00
+
+Setup went from -41.58 ps to +8.66 ps at SS; hold at FF stayed +6.69 ps.
+``make -C flow cluster-check CLUSTER_VARIANT=final`` passed on the final
+database: SLVT 11.0% of 30,838 own cells, 1,841 reserved M6 tracks
+obstructed and clear, pins on their edges, signal routing up to M7, straps
+on M8 and M9. ``doc/cluster_routed.png`` is this database.
+
+Flat timing on it (``make flat-timing`` with the flow's ``6_final.v`` and
+``6_final.spef`` and the slice's sign-off netlist and SPEF)::
+
+      mode   corner  setup WNS   hold WNS  (ps)
+      func   SS          +7.7      +17.3
+      func   FF             -       +0.6
+      bist   SS          +7.7      +17.3
+      bist   FF             -       +0.6
+      shift  SS      +2,233.0      +30.9
+      shift  FF             -       +9.8
+    flat_timing PASS
+
+Whole sign-off runs
+-------------------
+
+The slice's release run (``signoff run signoff/slice.toml -j 4 --release``,
+on the database with segmented pins, compared with its recorded figures)::
+
+    SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The cluster's whole run (``signoff run signoff/cluster.toml -j 10
+--record``, ``signoff/pending`` empty) on the database after the swaps had
+passed lock, placement, size, structure, design, equiv, grid (7 of 7),
+crossings (10 of 10), parasitics (3 of 3), electrical (19 of 19), slack (54
+of 54), corners (14 of 14), macros (7 of 7), bench (15 of 15), coverage,
+power, gatesim (22 of 22), routing (6 of 6), ir (2 of 2), lvs (7 of 7), rtl
+(6 of 6) and mutants after 2,833 s, with clocks and drc still running,
+when the machine that ran it was shut down. That stopped the run before its
+verdict and its record, and the build folder, with every database of r08 and
+r09, was lost with the machine. These figures therefore stand without a
+report on disk; the scan shift of the cluster's final netlist (the slice's
+passed: 12 chains, 6,574 flops, longest 548) had not finished either.
+
 Open
 ----
 
-* r09 has no threshold-swap round and no whole sign-off run yet. Setup
-  misses by 41.6 ps on the crossbar's compare paths after routing. The next
-  steps are ``make -C flow cluster-eco cluster-final cluster-gds`` on the
-  trimmed database and, if the swaps leave a miss, a setup margin at global
-  route for those paths or a stronger flop behind the compare, then the
-  whole sign-off.
-* Sign-off's ``drc`` on r09 has not finished; the M9 shapes are now at most
-  1.44 um wide, but the M9.W.5 row stays until the deck has read them.
+* The cluster's whole sign-off on r09 has no verdict: clocks and drc were
+  still running when the machine stopped. The rebuild of runs/r10 repeats
+  it from a clean build.
 * The slices' views are still late-analysis tables, so flat timing is the
   measure of hold at the slice edges; the 10% early derate in the flow is a
   margin, not a proof.
