@@ -18,15 +18,23 @@ mkdir -p $LOGS $STAMPS
 : > $STATUS
 
 # KEYS
-# The build reads the RTL, the flow, the constraints and the memory models; sign-off and the own checks
-# read every tracked file but the documents and the run records.
+# The slice's build reads the common and slice RTL, the memory models, the shared flow scripts and its own
+# flow files and constraints; the cluster's build reads the common and spine RTL, the shared scripts and its
+# own files, and follows the slice's views through the key of the step before it. Sign-off and the own
+# checks read every tracked file but the documents and the run records.
 content_key() {
     git ls-files -z -- "$@" | xargs -0 sha256sum | sha256sum | cut -d' ' -f1
 }
 TOOLS=$( (openroad -version; yosys -V; signoff --version) 2>&1 | sha256sum | cut -d' ' -f1)
-BUILD_KEY=$(echo "$TOOLS $(content_key rtl flow constraints models designs)" | sha256sum | cut -d' ' -f1)
+SHARED="flow/Makefile flow/scripts flow/floorplan flow/checks"
+SLICE_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/slice models $SHARED flow/slice constraints/slice.sdc \
+    designs/slice.json)" | sha256sum | cut -d' ' -f1)
+CLUSTER_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/spine $SHARED flow/cluster constraints/cluster.sdc \
+    designs/cluster.json)" | sha256sum | cut -d' ' -f1)
 CHECK_KEY=$(echo "$TOOLS $(content_key . ':!doc' ':!runs' ':!README.md' ':!scripts/signoff.sh')" \
     | sha256sum | cut -d' ' -f1)
+SLICE_CHECK_KEY=$(echo "$TOOLS $(content_key . ':!doc' ':!runs' ':!README.md' ':!scripts/signoff.sh' ':!flow/cluster' \
+    ':!constraints/cluster.sdc' ':!designs/cluster.json' ':!signoff/cluster.toml')" | sha256sum | cut -d' ' -f1)
 
 stage_key() {
     # name, base key, previous step's name (or -), command
@@ -82,16 +90,16 @@ CLUSTER_RESULTS=build/flow/cluster/results/asap7/cluster/final
 slice_flow() {
     local prev=- s
     for s in slice-synth slice-floorplan slice-place slice-cts slice-grt; do
-        step $s $BUILD_KEY $prev - -- $SLICE $s || return 1
+        step $s $SLICE_KEY $prev - -- $SLICE $s || return 1
         prev=$s
     done
     # The routed database is kept after each step that changes it, so that the next starts from it.
     for s in slice-route slice-eco slice-skew-eco; do
-        step $s $BUILD_KEY $prev $SLICE_RESULTS/5_2_route.odb -- $SLICE $s || return 1
+        step $s $SLICE_KEY $prev $SLICE_RESULTS/5_2_route.odb -- $SLICE $s || return 1
         prev=$s
     done
     for s in slice-pins slice-final slice-gds slice-views; do
-        step $s $BUILD_KEY $prev - -- $SLICE $s || return 1
+        step $s $SLICE_KEY $prev - -- $SLICE $s || return 1
         prev=$s
     done
 }
@@ -99,22 +107,22 @@ slice_flow() {
 cluster_flow() {
     local prev=slice-views s
     for s in cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt; do
-        step $s $BUILD_KEY $prev - -- $CLUSTER $s || return 1
+        step $s $CLUSTER_KEY $prev - -- $CLUSTER $s || return 1
         prev=$s
     done
     for s in cluster-route cluster-eco cluster-skew-eco; do
-        step $s $BUILD_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- $CLUSTER $s || return 1
+        step $s $CLUSTER_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- $CLUSTER $s || return 1
         prev=$s
     done
     for s in cluster-final cluster-gds; do
-        step $s $BUILD_KEY $prev - -- $CLUSTER $s || return 1
+        step $s $CLUSTER_KEY $prev - -- $CLUSTER $s || return 1
         prev=$s
     done
 }
 
 # SIGN-OFF AND OWN CHECKS
 slice_signoff() {
-    step signoff-slice $CHECK_KEY slice-views - -- signoff run signoff/slice.toml -j 4 --record
+    step signoff-slice $SLICE_CHECK_KEY slice-views - -- signoff run signoff/slice.toml -j 4 --record
 }
 
 slice_flow || { echo "slice build failed"; }
@@ -130,7 +138,7 @@ if grep -q "cluster-gds PASS" $STATUS; then
     step scan-shift $CHECK_KEY signoff-cluster - -- make scan-shift
     step reset-x $CHECK_KEY signoff-cluster - -- make reset-x-final
     step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
-    step slice-floorplan $CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
+    step slice-floorplan $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
     step cluster-floorplan $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
 fi
 
