@@ -140,10 +140,16 @@ if grep -q "cluster-gds PASS" $STATUS; then
     step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
     step slice-floorplan $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
     step cluster-floorplan $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
+    # HAND-OFF
+    # The views of both levels from the final databases, and the check of their constraints and test
+    # description against the final netlists.
+    step handoff $CHECK_KEY cluster-gds - -- make handoff
+    step handoff-check $CHECK_KEY handoff - -- make handoff-check
 fi
 
 # A step that was not reached is listed as NOTRUN, which the summary counts as a failure.
-for name in signoff-slice signoff-cluster scan-shift reset-x flat-timing slice-floorplan cluster-floorplan; do
+for name in signoff-slice signoff-cluster scan-shift reset-x flat-timing slice-floorplan cluster-floorplan handoff \
+    handoff-check; do
     grep -q "^$name " $STATUS || echo "$name NOTRUN" >> $STATUS
 done
 
