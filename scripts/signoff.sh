@@ -114,6 +114,10 @@ cluster_flow() {
         step $s $CLUSTER_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- $CLUSTER $s || return 1
         prev=$s
     done
+    # Threshold swaps for hold at the slice edges and for slew, judged flat with the slice's netlist and SPEF.
+    step cluster-flat-eco $CLUSTER_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- \
+        env NUM_CORES=10 CLUSTER_VARIANT=final bash flow/cluster/flat_eco.sh || return 1
+    prev=cluster-flat-eco
     for s in cluster-final cluster-gds; do
         step $s $CLUSTER_KEY $prev - -- $CLUSTER $s || return 1
         prev=$s
