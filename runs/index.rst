@@ -137,3 +137,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - not measured (clocks and drc unfinished)
      -
      - ``r09_closure.rst``
+   * - r10
+     - slice
+     - clean rebuild by make signoff, SIGNOFF PASS, release run PASS
+     - +8.25
+     - 0
+     - +8.89
+     - 0
+     - 0
+     - 7,045
+     - ``r10_make_signoff.rst``
+   * - r10
+     - cluster
+     - clean rebuild by make signoff, SIGNOFF FAIL on two slew pins; flat hold -5.1 ps at FF
+     - pass (sign-off)
+     - 0
+     - pass on the views; -5.1 flat
+     - 0
+     - 0 (drc passes)
+     -
+     - ``r10_make_signoff.rst``
