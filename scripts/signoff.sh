@@ -142,8 +142,10 @@ if grep -q "cluster-gds PASS" $STATUS; then
     step scan-shift $CHECK_KEY signoff-cluster - -- make scan-shift
     step reset-x $CHECK_KEY signoff-cluster - -- make reset-x-final
     step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
-    step slice-floorplan $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
-    step cluster-floorplan $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
+    # The floorplan checks are named after their make targets: a step's name is its stamp's name, and the
+    # build steps slice-floorplan and cluster-floorplan have stamps of their own.
+    step slice-check-final $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
+    step cluster-check $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
     # HAND-OFF
     # The views of both levels from the final databases, and the check of their constraints and test
     # description against the final netlists.
@@ -152,7 +154,7 @@ if grep -q "cluster-gds PASS" $STATUS; then
 fi
 
 # A step that was not reached is listed as NOTRUN, which the summary counts as a failure.
-for name in signoff-slice signoff-cluster scan-shift reset-x flat-timing slice-floorplan cluster-floorplan handoff \
+for name in signoff-slice signoff-cluster scan-shift reset-x flat-timing slice-check-final cluster-check handoff \
     handoff-check; do
     grep -q "^$name " $STATUS || echo "$name NOTRUN" >> $STATUS
 done
