@@ -20,8 +20,9 @@ mkdir -p $LOGS $STAMPS
 # KEYS
 # The slice's build reads the common and slice RTL, the memory models, the shared flow scripts and its own
 # flow files and constraints; the cluster's build reads the common and spine RTL, the shared scripts and its
-# own files, and follows the slice's views through the key of the step before it. Sign-off and the own
-# checks read every tracked file but the documents and the run records.
+# own files, and follows the slice's views through the key of the step before it. The flat ECO's own
+# scripts are read by its step alone, so they key that step (and, through it, the steps after it) only.
+# Sign-off and the own checks read every tracked file but the documents and the run records.
 content_key() {
     git ls-files -z -- "$@" | xargs -0 sha256sum | sha256sum | cut -d' ' -f1
 }
@@ -29,8 +30,10 @@ TOOLS=$( (openroad -version; yosys -V; signoff --version) 2>&1 | sha256sum | cut
 SHARED="flow/Makefile flow/scripts flow/floorplan flow/checks"
 SLICE_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/slice models $SHARED flow/slice constraints/slice.sdc \
     designs/slice.json)" | sha256sum | cut -d' ' -f1)
-CLUSTER_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/spine $SHARED flow/cluster constraints/cluster.sdc \
-    designs/cluster.json)" | sha256sum | cut -d' ' -f1)
+FLAT_ECO_FILES="flow/cluster/flat_eco.sh flow/cluster/flat_eco.py flow/cluster/flat_eco.tcl scripts/checks/flat_timing.py"
+CLUSTER_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/spine $SHARED flow/cluster ':!flow/cluster/flat_eco.*' \
+    constraints/cluster.sdc designs/cluster.json)" | sha256sum | cut -d' ' -f1)
+FLAT_ECO_KEY=$(echo "$CLUSTER_KEY $(content_key $FLAT_ECO_FILES)" | sha256sum | cut -d' ' -f1)
 CHECK_KEY=$(echo "$TOOLS $(content_key . ':!doc' ':!runs' ':!README.md' ':!scripts/signoff.sh')" \
     | sha256sum | cut -d' ' -f1)
 SLICE_CHECK_KEY=$(echo "$TOOLS $(content_key . ':!doc' ':!runs' ':!README.md' ':!scripts/signoff.sh' ':!flow/cluster' \
@@ -115,7 +118,7 @@ cluster_flow() {
         prev=$s
     done
     # Threshold swaps for hold at the slice edges and for slew, judged flat with the slice's netlist and SPEF.
-    step cluster-flat-eco $CLUSTER_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- \
+    step cluster-flat-eco $FLAT_ECO_KEY $prev $CLUSTER_RESULTS/5_2_route.odb -- \
         env NUM_CORES=10 CLUSTER_VARIANT=final bash flow/cluster/flat_eco.sh || return 1
     prev=cluster-flat-eco
     for s in cluster-final cluster-gds; do

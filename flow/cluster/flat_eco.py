@@ -76,7 +76,7 @@ def main():
         sys.exit(f"flat_eco: extraction failed, see {work / 'extract.log'}")
 
     hold_swaps = work / "hold_swaps.txt"
-    swaps = results / "5_6_flat_eco_swaps.txt"
+    swaps = work / "swaps.txt"
     base = dict(os.environ, FLAT_TOP="tfe_cluster",
                 FLAT_NETLISTS=f"{netlist} {views / 'tfe_slice.v'}", FLAT_SPEF=str(spef),
                 FLAT_SDC=str(ROOT / "constraints" / "cluster.sdc"), SIGNOFF_MODE="func", TFE_SDC_MODE="func",
@@ -98,7 +98,14 @@ def main():
     text = run_sta("slew", work, slow)
     setup = float(re.search(r"^FLAT_ECO setup after: (\S+)$", text, re.M).group(1))
 
-    count = len([line for line in swaps.read_text().splitlines() if line.strip()])
+    # OpenSTA names an instance as written in the netlist; the database escapes the brackets in its names.
+    lines = [line.split() for line in swaps.read_text().splitlines() if line.strip()]
+    if any(len(fields) != 2 for fields in lines):
+        sys.exit(f"flat_eco: unparsed line in {swaps}")
+    (results / "5_6_flat_eco_swaps.txt").write_text(
+        "".join(f"{name.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} {master}\n"
+                for name, master in lines))
+    count = len(lines)
     print(f"flat_eco: {count} swaps; flat hold at FF {hold * 1000:+.1f} ps, setup at SS {setup * 1000:+.1f} ps")
     if hold < 0 or setup < 0:
         sys.exit("flat_eco: FAIL, slack left below zero")

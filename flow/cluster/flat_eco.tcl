@@ -73,7 +73,12 @@ if {[info exists ::env(FLAT_ECO_APPLY)] && [file exists $::env(FLAT_ECO_APPLY)]}
     set file [open $::env(FLAT_ECO_APPLY)]
     foreach line [split [read $file] "\n"] {
         if {[llength $line] == 2} {
-            replace_cell [get_cells [lindex $line 0]] [lindex [get_lib_cells */[lindex $line 1]] 0]
+            set cell [get_cells -quiet [lindex $line 0]]
+            set lib_cell [lindex [get_lib_cells -quiet */[lindex $line 1]] 0]
+            if {[llength $cell] != 1 || $lib_cell eq ""} {
+                give_up "cannot apply the swap $line"
+            }
+            replace_cell $cell $lib_cell
             dict set swaps [lindex $line 0] [lindex $line 1]
         }
     }
