@@ -7,11 +7,11 @@ cd "$(dirname "$0")/../.."
 MK="make -s -f flow/Makefile NUM_CORES=${NUM_CORES:-10} CLUSTER_VARIANT=${CLUSTER_VARIANT:-final}"
 value() { $MK --eval='print-%: ; @echo $($*)' print-$1; }
 RESULTS=$(value CLUSTER_RESULTS)
-CLUSTER=$(value CLUSTER)
 VIEWS=$(value CLUSTER_SLICE_VIEWS)
 
 cp $RESULTS/5_2_route.odb $RESULTS/5_2_route_before_flat_eco.odb
 python3 flow/cluster/flat_eco.py --results $RESULTS --slice-views $VIEWS --work $RESULTS/flat_eco
 openroad -python -no_splash -exit flow/scripts/route_eco_swap.py --odb $RESULTS/5_2_route_before_flat_eco.odb \
     --swaps $RESULTS/5_6_flat_eco_swaps.txt --out $RESULTS/5_2_route.odb
-eval "$CLUSTER do-5_3_fillcell do-5_route do-5_route.sdc"
+# Fill and the routed result, with the flow's own command line (its quoting kept), as cluster-eco ends.
+$MK --eval='flat-eco-fill: ; $(CLUSTER) do-5_3_fillcell do-5_route do-5_route.sdc' flat-eco-fill
