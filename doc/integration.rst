@@ -87,14 +87,16 @@ The budgets hold in all four placements only if the cluster balances each
 slice's middle register to the spine's mean arrival, which its tree does
 (``doc/plan.rst``, Cluster clock). Flat timing (``make flat-timing``) times
 the routed cluster with the slice's own netlist and SPEF under each of the
-four instances, R0 and MY, north and south.
+four instances, R0 and MY, north and south. In runs/r11 it passes in every
+mode and corner: setup +6.8 ps (func and bist, SS), hold +3.2 ps (func and
+bist, FF), shift setup +2.22 ns and hold +9.9 ps (FF).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, from
 the slice's ``base`` build and the cluster build named by ``CLUSTER_VARIANT``
-(``final`` by default, the build of runs/r08). The slice's LEF, GDS, Liberty
+(``final`` by default, the build of runs/r11). The slice's LEF, GDS, Liberty
 and SPEF are the files that ``make -C flow slice-views`` wrote from the
 slice's final database, and the target stops if they are older than that
 database. It also stops if a level's scan record is newer than its final
@@ -105,8 +107,8 @@ databases. A kept copy of a record can be given instead
 ``build/handoff`` is committed, and
 ``manifest.json`` there names the source of every file.
 
-The run column gives the build that the views were last written from. It
-reads r08 until the closing run writes them again.
+The run column gives the build that the views were last written from:
+r11, the ``make signoff`` run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -118,51 +120,51 @@ reads r08 until the closing run writes them again.
    * - slice abstract
      - ``tfe_slice.lef``
      - ``make -C flow slice-views``
-     - r08
+     - r11
    * - slice layout
      - ``tfe_slice.gds``
      - ``make -C flow slice-gds slice-views``
-     - r08
+     - r11
    * - slice timing, SS, TT and FF
      - ``tfe_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make -C flow slice-views``
-     - r08
+     - r11
    * - slice netlist
      - ``tfe_slice.v``
      - ``make -C flow slice-final``
-     - r08
+     - r11
    * - slice parasitics, each corner
      - ``tfe_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make -C flow slice-views``
-     - r08
+     - r11
    * - slice constraints
      - ``tfe_slice_MODE_CORNER.sdc``
      - ``make handoff``
-     - r08
+     - r11
    * - cluster abstract
      - ``tfe_cluster.lef``
      - ``make handoff``
-     - r08
+     - r11
    * - cluster layout
      - ``tfe_cluster.gds``
      - ``make -C flow cluster-gds``
-     - r08
+     - r11
    * - cluster netlist
      - ``tfe_cluster.v``
      - ``make -C flow cluster-final``
-     - r08
+     - r11
    * - cluster parasitics, each corner
      - ``tfe_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make handoff``
-     - r08
+     - r11
    * - cluster constraints
      - ``tfe_cluster_MODE_CORNER.sdc``
      - ``make handoff``
-     - r08
+     - r11
    * - scan and BIST description
      - ``tfe_test.json``
      - ``make handoff``
-     - r08
+     - r11
 
 Corners ``slow``, ``typical`` and ``fast`` are the kit's SS, TT and FF
 libraries. The kit has one set of extraction rules, so the three SPEF files of
@@ -196,7 +198,7 @@ abstract blocks every layer that it uses. The layout keeps those tracks free
 constraints and with the hand-off SDC in every mode and corner, and fails if
 the worst setup or hold slack differs by more than 0.1 ps. It then runs
 ``scripts/checks/scan_shift.py`` on both netlists against ``tfe_test.json``.
-On the r08 views:
+On the views of runs/r11 (``make handoff-check``, the last step of ``make signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +265,10 @@ The sequence is ⇑(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇑(r0)
 all-zero and all-one words, one operation a cycle. The FIFO banks write through
 the write port and read through the read port. A run takes 1,286 core cycles
 in the slice and 1,379 from the APB write to the status read in the bench
-(runs/r08). A run overwrites the tables and the FIFO, so the tables must be
+(sign-off's ``bench_bist_cycles`` goal, runs/r11, against 12,000). The same
+``bist`` and ``bist_fault`` tests pass on the cluster's final netlist
+(sign-off's ``gatesim``, runs/r11, four seeds each); sign-off reports no
+cycle count for the netlist runs. A run overwrites the tables and the FIFO, so the tables must be
 loaded again afterwards.
 
 Scan

@@ -157,3 +157,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0 (drc passes)
      -
      - ``r10_make_signoff.rst``
+   * - r11
+     - slice
+     - make signoff from a clean build, SIGNOFF PASS, release run PASS (release 1.0)
+     - +8.25
+     - 0
+     - +8.89
+     - 0
+     - 0
+     - 7,045
+     - ``r11_release.rst``
+   * - r11
+     - cluster
+     - make signoff with the flat ECO applied, SIGNOFF PASS, release run PASS, flat timing PASS (release 1.0)
+     - +7.25
+     - 0
+     - +4.37; +3.2 flat
+     - 0
+     - 0
+     - 5,290
+     - ``r11_release.rst``

@@ -8,11 +8,11 @@ cluster,core_area_um2,90631.9
 cluster,die_area_um2,91952.6
 cluster,excepted_endpoints,3582
 cluster,exceptions,14
-cluster,hold_slack_ns,0.007929
+cluster,hold_slack_ns,0.004372
 cluster,max_delays_ns,4.8928
 cluster,period_ns,0.8928
-cluster,power_mw,167.558
-cluster,setup_slack_ns,0.006137
+cluster,power_mw,167.562
+cluster,setup_slack_ns,0.007252
 cluster,synth_cells,22188
 cluster,timed_endpoints,52063
 cluster,wire_length_um,456829

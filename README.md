@@ -12,60 +12,59 @@ BIST and full scan.
 
 <img src="doc/cluster_routed.png" width="180" alt="routed cluster">
 
-The routed cluster of runs/r09 (before its threshold-swap round): four
-slices, left R0 and right MY, around the spine (`make -C flow
-cluster-routed-image`). The slice layouts are in
-`doc/slice_placed.png` and `doc/slice_routed.png`.
+The final cluster of runs/r11: four slices, left R0 and right MY, around the
+spine (`make -C flow cluster-routed-image`). The slice's routed layout is in
+`doc/slice_routed.png`.
 
-**Status: the slice is signed off; the cluster is not.** The slice's whole
-sign-off run ends SIGNOFF PASS (runs/r08, and again in runs/r09 with its
-supply pins drawn in segments). The cluster's last whole sign-off run is
-r08's (SIGNOFF FAIL). The r09 rebuild of the cluster, which takes each r08
-miss at its cause (grid, tree, scan order, slice views, port-fed clock-gate
-enables, long nets), is routed to GDS before its threshold-swap round and
-has a partial sign-off run only (runs/r09).
+**Status: both levels are signed off.** One `make signoff` run from a clean
+build folder (runs/r11; three invocations, resumed twice at the flat ECO
+after fixes to its scripts) ends SIGNOFF PASS at the slice (28 checks) and at
+the cluster (29 checks), with `signoff/pending` empty; the release runs
+(`signoff run --release`) pass at both levels, and every own check passes,
+flat timing in func, bist and shift at SS and FF included. The figures
+below come from that run; its last part ran at commit 84c9fa7, the design
+and flow of release 1.0 (the slice's stages and sign-off ran at 364b5af,
+whose slice inputs are the same). What is still open is listed under Open.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/slice.toml --record`, runs/r09 (27 checks in runs/r08) |
-| clock, slice routed | 892.8 ps at SS | setup +8.26 ps, hold +8.95 ps (every mode and corner) | sign-off, runs/r08 |
-| slice electrical | Liberty limits | 19 of 19 items pass | sign-off, runs/r08 |
-| slice port skew | 44.6 ps | within the limit (flow: -22.9 to +39.1 ps at SS) | sign-off, `slice-skew-eco`, runs/r08 |
-| throughput | 16 lanes a cycle | 16.00 | bench `workload` |
-| quad to last L1 request | 24 cycles | 21 | bench `latency` |
-| BIST, APB start to status | 12,000 cycles | 1,379 | bench `bist` |
-| mutants, general and control | 26 of 30, 14 of 20 | cluster 28, 19; slice 30, 20 | runs/r06; slice mutants pass again in r08 |
-| coverage, lines and branches | 90% | passes at both levels | sign-off |
-| slice cells | 26,000 planned | 43,190 after synthesis, 50,722 routed (without fill and taps) | sign-off, `slice-check-final`, runs/r08 |
-| spine cells of its own | 14,000 planned | 20,129 after synthesis; 32,150 routed | runs/r01, runs/r08 |
-| SLVT share, slice | 28% | 11.2% | `make -C flow slice-check-final`, runs/r08 |
-| scan chain length | 800 flops | slice 548, 12 chains (final netlist, scan shift passes) | `scan_shift.py`, runs/r08 |
-| slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, runs/r08 |
-| slice IR drop | 1.0% share of 3% | 0.90% on each rail | sign-off, runs/r09 |
-| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r08 |
-| slice four-state reset | no unknown control output | 7 control bits known | `reset_x.py` on the final netlist, runs/r08 |
-| sign-off, cluster | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; ir and drc fail, slack, clocks and electrical open under their rows (rows for ir and drc were added after the run) | `signoff run signoff/cluster.toml --record`, runs/r08 |
-| clock, cluster routed | 892.8 ps at SS | setup -17.9 ps (one clock-gate enable from `filt_ready[3]`), hold -9.9 ps at FF (65 endpoints), -7.5 ps at SS, -4.5 ps at TT, on the slices' Liberty views | sign-off, runs/r08 |
-| cluster electrical | Liberty limits | 16 of 19 items; five pins over 320 ps of slew at SS, worst `_16950_/Y` 358.8 ps | sign-off, runs/r08 |
-| cluster port skew | 44.6 ps | 75.8 ps at SS, 72 of 1,144 port registers over (r08 sign-off); after the r09 tree every port register lies within -21.3 to +13.5 ps of the mean (flow) | sign-off, runs/r08; flow, runs/r09 |
-| cluster hold repair at the tree | a few hundred buffers | 702 buffers and hold met with the 10 ps margin, then 88 at global route (r08: 6,629 and 541) | flow, runs/r09 |
-| cluster IR drop | 2% | 0.71% VDD, 0.73% VSS on the r09 routed database (r08: 5.75% and 6.90%) | `signoff run --only ir,...`, runs/r09 |
-| cluster slew and hold on the views | Liberty limits; 0 ps | pass on the r09 routed database (r08: five nets up to 358.8 ps; hold -9.9 ps at FF) | `signoff run --only slack,electrical,...`, runs/r09 |
-| cluster DRC | no marker | 7 markers of M9.W.5 (M9 wider than 2 um) at the modelled bump sites | sign-off, runs/r08 |
-| cluster power | | 166.5 mW at TT, bench workload | sign-off, runs/r08 |
-| cluster routing | no DRC violation, M7 top signal layer | 0 violations after 8 iterations; signal routing up to M7, straps on M8 and M9 | runs/r08, `cluster-check` |
-| channels | 12 um | 9.45 um west and east | `make -C flow cluster-check`, runs/r08 |
-| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r08 |
-| SLVT share, cluster | 28% | 6.7% of 32,150 own cells | `cluster-check`, runs/r08 |
-| scan chains, cluster | 800 flops, every chain shifts | 60 chains, longest 637, all pass on the final netlists | `scan_shift.py`, runs/r08 |
-| cluster four-state reset | no unknown control output | 18 control bits known | `reset_x.py` on the final netlists, runs/r08 |
-| flat timing, both levels | met in func, bist and shift at SS and FF | r09 routed, before the threshold swaps: hold met in every mode and corner (worst +0.6 ps, func FF); setup -41.6 ps in func and bist at SS (TNS -1.78 ns) on the crossbar's compare paths; shift met. r08: hold -25.9 ps at SS and -19.1 ps at FF | `make flat-timing`, runs/r09, runs/r08 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 passed | `signoff run signoff/slice.toml --record`, `--release`, runs/r11 |
+| clock, slice routed | 892.8 ps at SS | setup +8.25 ps, hold +8.89 ps (every mode and corner) | sign-off, runs/r11 |
+| slice electrical | Liberty limits | 19 of 19 items; worst slew 280.4 ps at SS | sign-off, runs/r11 |
+| slice port skew | 44.6 ps | 39.1 ps at SS, 0 of 762 port registers over | sign-off, runs/r11 |
+| slice IR drop | 1.0% share of 3% | 0.902% VDD, 0.903% VSS | sign-off, runs/r11 |
+| slice outline | 17,900 um2 | 17,898 um2 | sign-off `goals`, runs/r11 |
+| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r11 |
+| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 passed | `signoff run signoff/cluster.toml --record`, `--release`, runs/r11 |
+| clock, cluster routed | 892.8 ps at SS | setup +7.25 ps at SS; hold +4.37 ps at FF, +9.6 ps at TT, +14.1 ps at SS (every mode), on the slices' views | sign-off, runs/r11 |
+| cluster electrical | Liberty limits | 19 of 19 items; worst slew 278.2 ps at SS (r10: two pins up to 324.7 ps) | sign-off, runs/r11 |
+| cluster port skew | 44.6 ps | 21.6 ps at SS, 0 of 1,144 port registers over (r08: 75.8 ps) | sign-off, runs/r11 |
+| cluster IR drop | 2% | 0.662% VDD, 0.634% VSS (r08: 5.75% and 6.90%) | sign-off, runs/r11 |
+| cluster DRC | no marker | drc 3 of 3 (258 rules), lvs 7 of 7 | sign-off, runs/r11 |
+| cluster outline | 94,000 um2 | 91,953 um2 | sign-off `goals`, runs/r11 |
+| cluster power | | 167.6 mW at TT, bench workload | sign-off, runs/r11 |
+| cluster hold repair at the tree | a few hundred buffers | 482 at the tree, 4 at global route (r08: 6,629 and 541) | flow, runs/r11 |
+| flat timing, both levels | met in func, bist and shift at SS and FF | setup +6.8 ps (func and bist, SS), hold +3.2 ps (func and bist, FF), shift met (setup +2.22 ns, hold +9.9 ps); all four slice placements in one flat netlist (r10: hold -5.1 ps at FF) | `make flat-timing`, runs/r11 |
+| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r11 |
+| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r11 |
+| BIST, APB start to status | 12,000 cycles | 1,379 (bench); `bist` and `bist_fault` pass on the cluster's final netlist | sign-off `goals` and `gatesim`, runs/r11 |
+| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r11 |
+| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r11 |
+| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r11 |
+| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r11 |
+| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r11 |
+| slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r11 |
+| SLVT share | 28% | slice 11.2% of 50,722 cells; cluster 11.9% of 30,710 own cells | `slice-check-final`, `cluster-check`, runs/r11 |
+| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r11 |
+| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r11 |
+| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r11 |
+| cells | slice 26,000, spine 14,000 planned | slice 43,190 after synthesis, 50,722 routed; spine 22,188 after synthesis, 30,710 routed | sign-off, checks, runs/r11 |
 
 The bench and mutant figures come from `signoff run` on the committed
-testbench (runs/r06, and the whole slice run of r08). The slice figures come
-from its whole sign-off run, recorded in `runs/signoff.csv`.
+testbench inside the whole sign-off runs. The sign-off figures are recorded
+in `runs/signoff.csv`.
 
 ## Tools
 
@@ -99,11 +98,11 @@ Other targets:
 | `make -C flow slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-pins slice-final slice-gds slice-views` | the slice from placement to GDS and its views (`slice-pins` redraws the supply pins of a database routed before they were drawn in segments) |
 | `make -C flow slice-abstract`, `slice-grt-views` | early slice views from the placed slice and from its global route, so the cluster can start before the slice is routed |
 | `make -C flow slice-check`, `slice-check-final` | floorplan, reservation, pin, layer, scan-chain and SLVT checks on the placed and the routed slice |
-| `make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco cluster-final cluster-gds` | the cluster from synthesis to GDS with its threshold-swap and port-skew rounds, on the slice's views (`CLUSTER_VARIANT=final` for the build of runs/r08, `r09` for runs/r09; `cluster-strap-trim` after `cluster-route` for a grid built before `strap_trim.tcl`) |
+| `make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco`, then `bash flow/cluster/flat_eco.sh`, then `make -C flow cluster-final cluster-gds` | the cluster from synthesis to GDS with its threshold-swap, port-skew and flat ECO rounds, on the slice's views (`CLUSTER_VARIANT=final`, the build of runs/r11; `flat_eco.sh` reads `NUM_CORES` and `CLUSTER_VARIANT` from the environment) |
 | `make -C flow cluster-check` | floorplan, reservation, pin, layer and SLVT checks on the routed cluster |
 | `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
-| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, runs `signoff run` at both levels and the own checks on the final databases, and prints one line per level and check (`scripts/signoff.sh`) |
+| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, runs `signoff run` at both levels, the own checks on the final databases and the hand-off, and prints one line per level and check (`scripts/signoff.sh`; about 4 h on 15 cores from a clean build folder). It resumes: a step whose inputs' content is unchanged since it passed is skipped |
 | `make handoff`, `make handoff-check` | writes the hand-off views of both levels into `build/handoff` and checks its constraints and scan description against the final netlists (`doc/integration.rst`) |
 
 ## RTL freeze
@@ -127,6 +126,33 @@ compare its netlist, synthesized before 009b5f0, with the RTL after it. The
 third changes no port behaviour, depth or latency; its second reading is
 row R2-7 of `doc/design_review.rst`.
 
+## Release 1.0
+
+Version 1.0 is tagged `v1.0`. Its figures are those of the Targets table,
+from runs/r11, whose last part ran at commit 84c9fa7; `v1.0` differs from
+84c9fa7 only in `README.md`, `doc/` and `runs/`, which no build or check
+reads. Both levels end SIGNOFF PASS in the record run and in
+`signoff run --release`, and `make handoff` wrote the views of
+`doc/integration.rst` from that run.
+
+Changed since the RTL freeze (e203752):
+
+- RTL: the three commits in the table above; only 1ff1132 changes logic
+  (the port-fed clock-gate enables).
+- Cluster grid: an M8/M9 mesh of 1.44 um straps with 17 bump sites a rail,
+  pads landed on strap groups, the slices' supply pins in segments
+  (IR drop from 5.75%/6.90% to 0.66%/0.63%).
+- Cluster clock: the slices on their own trunk branches, leaves balanced
+  after the tree, scan chains reordered along the tree, slice views written
+  one corner a session without derates (hold repair from 6,629 to 482
+  buffers, port skew from 75.8 to 21.6 ps).
+- Scripted rounds on the routed databases: threshold swaps, port skew, and
+  at the cluster a flat ECO judged with the slice's own netlist and SPEF
+  (`flow/cluster/flat_eco.sh`).
+- `make signoff`, `make handoff` and `make handoff-check`.
+
+Known open items are listed under Open.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -145,49 +171,37 @@ row R2-7 of `doc/design_review.rst`.
 
 ## Open
 
-- The cluster is not signed off. Its last whole sign-off run (r08) failed
-  ir and drc, with setup, hold, slew and port skew open. A partial sign-off
-  of the r09 routed database (runs/r09) passes ir (0.71% and 0.73%), grid,
-  slew, hold, corners and parasitics; setup misses by 41.6 ps at SS on the
-  crossbar's compare paths before the threshold-swap round, and drc and
-  clocks were not measured. `signoff/pending` holds rows for setup, port
-  skew and the M9 width rule.
-- The r09 rebuild addresses each of those at its cause (runs/r09): a mesh on
-  M8 and M9 with 17 pads a rail and the slices' pins in segments (estimate
-  0.44% and 0.37%), leaves balanced and scan chains ordered along the tree
-  (702 hold buffers, port registers within -21.3 to +13.5 ps), the slice
-  views written without derates and with the real clock edge, the port-fed
-  enables taken out in the RTL, and long nets buffered. Its detailed route
-  ended at 151 router violations, 147 of them at M7 strap ends on the
-  north edge that `make -C flow cluster-strap-trim` removes; the threshold
-  swaps, final database, GDS, sign-off and flat timing of r09 are the next
-  steps.
-- Flat timing (`make flat-timing`) failed on hold at slice 0's lane-data
-  paths in r08 (-25.9 ps at SS). The 18 ps between it and sign-off's reading
-  on the views was traced to the views (runs/r09); the views are now written
-  without the slice's derates and with the pin's clock edge, and the flow
-  repairs against the slices' arcs taken 10% early. A view still holds the
-  late delay in each table, so flat timing remains the measure at the slice
-  edges.
-- No hold or slew round with rerouting exists at the cluster: the one tried
-  on r08's routed database lost the routing (runs/r09). The port-skew round
-  (`cluster-skew-eco`) swaps clock cells both ways and has not run on a
-  routed cluster yet.
-- `make signoff` rebuilds both levels serially; on this machine that is
-  more than one session, and it has not been run end to end.
+- The r11 run that signed both levels off took three invocations of
+  `make signoff`: the flat ECO stopped twice on defects of its own scripts
+  (its first application to a database), and each fix resumed the run at
+  that stage. After the first fix the cluster's stamps up to
+  `cluster-skew-eco` were rewritten once to the new stage key that leaves
+  the flat ECO's scripts out (runs/r11). A single uninterrupted
+  `make signoff` at 84c9fa7 or later has not been run.
+- The cluster's detailed router ends with two M6 end-of-line spacing
+  markers between a clock wire and the obstruction of a reserved M6 track
+  (x = 116.5 um, y = 176.1 and 191.8 um). Sign-off does not see them, since
+  the obstructions are not drawn, and the reserved tracks themselves are
+  free; a chip-level wire on those two tracks may meet a spacing rule there.
+- The slices' views hold one late table an arc, so hold at the slice edges
+  is judged by flat timing (+3.2 ps at FF after the flat ECO), not by
+  sign-off on the views.
+- `write_abstract_lef` blocks M6 over the whole cluster in the hand-off LEF,
+  the reserved tracks included (`doc/integration.rst`).
+- The slice's tree stage inserts 5,565 hold buffers; their paths were not
+  traced.
 - The bench's random draws come from one shared generator in several models,
   so a change that reorders the simulator's processes changes the stimulus
   of a seed (seen on the r09 RTL change); the checks stay valid, but two
   builds do not see identical traffic.
 - Four of 20,678 compare points of the slice's `rtl` check rest on 20,000
   random cycles rather than a proof (`u_line_merge.s10_lane_slot`).
-- Mutant survivors that no input reaches are listed with their reasons in
-  runs/r06.
+- Mutant survivors: the cluster leaves 2 of 30 general and 1 of 20 control
+  mutants alive in r11, the counts of runs/r06, which lists its survivors
+  with their reasons.
 - `LANES` is 4 and only 4 is implemented. The slice and the spine are larger
   than planned (runs/r01).
 - The shader core sends the full-resolution tile index, which indexes the
   rate map directly. The slice forms no full-resolution pixel position,
   because no output carries one and the 128-bit lane-data entry has no room
   for it.
-- The detailed route took 94 minutes at the slice and 139 at the cluster on
-  this machine, about twice the times of r05 and r07.
