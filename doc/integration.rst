@@ -267,8 +267,11 @@ the write port and read through the read port. A run takes 1,286 core cycles
 in the slice and 1,379 from the APB write to the status read in the bench
 (sign-off's ``bench_bist_cycles`` goal, runs/r11, against 12,000). The same
 ``bist`` and ``bist_fault`` tests pass on the cluster's final netlist
-(sign-off's ``gatesim``, runs/r11, four seeds each); sign-off reports no
-cycle count for the netlist runs. A run overwrites the tables and the FIFO, so the tables must be
+(sign-off's ``gatesim``, runs/r11, four seeds each). On that netlist the
+``bist`` runs take 1,379 cycles too (``FIGURE bist_cycles 1379`` in each of
+the four logs); the bench fails a run over 12,000 cycles. ``bist_fault``
+prints no cycle figure; it injects several sets of stuck bits and passes when
+``BIST_FAIL`` holds exactly the bits of the faulty macros after each run. A run overwrites the tables and the FIFO, so the tables must be
 loaded again afterwards.
 
 Scan

@@ -49,7 +49,7 @@ whose slice inputs are the same). What is still open is listed under Open.
 | flat timing, both levels | met in func, bist and shift at SS and FF | setup +6.8 ps (func and bist, SS), hold +3.2 ps (func and bist, FF), shift met (setup +2.22 ns, hold +9.9 ps); all four slice placements in one flat netlist (r10: hold -5.1 ps at FF) | `make flat-timing`, runs/r11 |
 | throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r11 |
 | quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r11 |
-| BIST, APB start to status | 12,000 cycles | 1,379 (bench); `bist` and `bist_fault` pass on the cluster's final netlist | sign-off `goals` and `gatesim`, runs/r11 |
+| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r11 |
 | mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r11 |
 | coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r11 |
 | scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r11 |
@@ -121,8 +121,8 @@ Changes since the freeze:
 | 009b5f0 | `line_merge` reads element-then-bit selects of its packed registers through unpacked copies | the four-state reset simulation stopped, since Icarus refuses those selects |
 | 1ff1132 | the spine's lane-data head gates and the crossbar's bank output and skid gates open on registered terms; `filt_ready` and `l1_gnt` select the data behind them | r08 sign-off: worst setup path -17.9 ps at SS into the enable of `u_lane_output.g_slice[3].u_queue.u_head_gate` from `filt_ready[3]` |
 
-The first two do not change the logic. The slice's `equiv` and `rtl` checks
-compare its netlist, synthesized before 009b5f0, with the RTL after it. The
+The first two do not change the logic. Since r10 both
+levels are synthesized from the RTL after all three. The
 third changes no port behaviour, depth or latency; its second reading is
 row R2-7 of `doc/design_review.rst`.
 
