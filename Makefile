@@ -102,14 +102,23 @@ checks-bad:
 	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/described_chain.v --top described_chain \
 		--description tests/cases/bad_scan/described_chain.json --work build/checks/bad_scan_described
 	! $(PYTHON) scripts/signoff_summary.py --status tests/cases/bad_summary/status.txt
+	$(PYTHON) scripts/checks/lef_tracks.py tests/cases/bad_lef/tfe_slice_release.lef \
+		--layout tests/cases/bad_lef/tfe_slice_m6.txt --expect obstructed,spacing
+	mkdir -p build/checks/lef_tracks
+	$(PYTHON) scripts/handoff/open_tracks.py tests/cases/bad_lef/tfe_slice_release.lef --out build/checks/lef_tracks/tfe_slice.lef
+	$(PYTHON) scripts/checks/lef_tracks.py build/checks/lef_tracks/tfe_slice.lef --layout tests/cases/bad_lef/tfe_slice_m6.txt
+	sed '/RECT  0 2.24 109.566 2.272 ;/d' build/checks/lef_tracks/tfe_slice.lef > build/checks/lef_tracks/tfe_slice_uncovered.lef
+	$(PYTHON) scripts/checks/lef_tracks.py build/checks/lef_tracks/tfe_slice_uncovered.lef \
+		--layout tests/cases/bad_lef/tfe_slice_m6.txt --expect uncovered
 
 # HAND-OFF
-# Views of the last complete build of each level, the cluster's named by its variant
+# Views of the last complete build of each level, the cluster's named by its variant: eco, the metal-only ECO
+# on the release-1.0 build (eco/cluster), since release 1.1
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SLICE ?= build/flow/slice/results/asap7/slice/base
 HANDOFF_SLICE_VIEWS ?= build/flow/slice/views
 HANDOFF_SLICE_SCAN ?= build/flow/slice/scan_chains.txt
-CLUSTER_VARIANT ?= final
+CLUSTER_VARIANT ?= eco
 HANDOFF_CLUSTER ?= build/flow/cluster/results/asap7/cluster/$(CLUSTER_VARIANT)
 HANDOFF_CLUSTER_SCAN ?= $(HANDOFF_CLUSTER)/scan_chains.txt
 HANDOFF_JOBS ?= 4
@@ -132,6 +141,12 @@ handoff-check:
 		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_slice
 	$(PYTHON) scripts/checks/scan_shift.py $(HANDOFF_DIR)/tfe_cluster.v $(HANDOFF_DIR)/tfe_slice.v --top tfe_cluster \
 		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_cluster
+	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/tfe_slice.lef --layout $(HANDOFF_SLICE_VIEWS)/tfe_slice.gds
+	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/tfe_cluster.lef --layout $(HANDOFF_CLUSTER)/6_final.gds
+	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/logs/tfe_slice_blocked.lef \
+		--layout $(HANDOFF_SLICE_VIEWS)/tfe_slice.gds --expect obstructed,spacing
+	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/logs/tfe_cluster_blocked.lef \
+		--layout $(HANDOFF_CLUSTER)/6_final.gds --expect obstructed,spacing
 
 # WHOLE BUILD AND SIGN-OFF
 # Both levels from synthesis to GDS with their ECO rounds, sign-off at both levels, the own checks on the

@@ -140,8 +140,18 @@ if grep -q "slice-views PASS" $STATUS; then
     slice_signoff_pid=$!
     wait $cluster_pid $slice_signoff_pid
 fi
-if grep -q "cluster-gds PASS" $STATUS; then
-    step signoff-cluster $CHECK_KEY cluster-gds - -- signoff run signoff/cluster.toml -j 12 --record
+# METAL-ONLY ECO
+# The cluster's ECO (eco/cluster) starts from the released cluster's final database and runs beside the
+# release's sign-off; its own sign-off, checks and the hand-off follow.
+ECO_KEY=$(echo "$TOOLS $(content_key eco)" | sha256sum | cut -d' ' -f1)
+ECO="make -f eco/cluster/Makefile NUM_CORES=10"
+
+eco_flow() {
+    step cluster-eco-reroute $ECO_KEY cluster-gds - -- $ECO reroute || return 1
+    step cluster-eco-final $ECO_KEY cluster-eco-reroute - -- $ECO final
+}
+
+release_checks() {
     step scan-shift $CHECK_KEY signoff-cluster - -- make scan-shift
     step reset-x $CHECK_KEY signoff-cluster - -- make reset-x-final
     step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
@@ -149,17 +159,54 @@ if grep -q "cluster-gds PASS" $STATUS; then
     # build steps slice-floorplan and cluster-floorplan have stamps of their own.
     step slice-check-final $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
     step cluster-check $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
-    # HAND-OFF
-    # The views of both levels from the final databases, and the check of their constraints and test
-    # description against the final netlists.
-    step handoff $CHECK_KEY cluster-gds - -- make handoff
+}
+
+# The ECO keeps the netlist (sign-off's frozen check), so scan shift and reset need no second run; flat
+# timing does, on the ECO's parasitics.
+eco_checks() {
+    step flat-timing-eco $CHECK_KEY signoff-cluster-eco - -- \
+        make flat-timing CLUSTER_SIGNOFF=build/signoff/cluster_eco FLAT_WORK=build/checks/flat_timing_eco
+    step cluster-check-eco $CHECK_KEY cluster-eco-final - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=eco
+    step chip-wires-router $CHECK_KEY cluster-eco-final - -- $ECO chip-wires-router
+    step chip-wires-drc $CHECK_KEY cluster-eco-final - -- $ECO chip-wires-drc
+}
+
+# HAND-OFF
+# The views of the slice and of the ECO's cluster, and the check of their constraints, abstracts, timing
+# views and test description against the final netlists and layouts.
+handoff_steps() {
+    step handoff $CHECK_KEY cluster-eco-final - -- make handoff
     step handoff-check $CHECK_KEY handoff - -- make handoff-check
+}
+
+if grep -q "cluster-gds PASS" $STATUS; then
+    eco_flow &
+    eco_pid=$!
+    step signoff-cluster $CHECK_KEY cluster-gds - -- signoff run signoff/cluster.toml -j 12 --record
+    wait $eco_pid
+    release_checks &
+    release_pid=$!
+    if grep -q "cluster-eco-final PASS" $STATUS; then
+        step eco-config $CHECK_KEY cluster-eco-final - -- $ECO config-check
+        step signoff-cluster-eco $CHECK_KEY cluster-eco-final - -- signoff run signoff/cluster_eco.toml -j 12 --record
+    fi
+    if grep -q "signoff-cluster-eco PASS" $STATUS; then
+        step release-cluster-eco $CHECK_KEY signoff-cluster-eco - -- \
+            signoff run signoff/cluster_eco.toml --release -j 6 --out build/release/cluster_eco &
+        eco_release_pid=$!
+        eco_checks
+        handoff_steps
+        wait $eco_release_pid
+    fi
+    wait $release_pid
 fi
 
 # A step that was not reached is listed as NOTRUN, which the summary counts as a failure.
-for name in signoff-slice signoff-cluster scan-shift reset-x flat-timing slice-check-final cluster-check handoff \
-    handoff-check; do
+for name in signoff-slice signoff-cluster cluster-eco-reroute cluster-eco-final eco-config signoff-cluster-eco \
+    release-cluster-eco scan-shift reset-x flat-timing slice-check-final cluster-check flat-timing-eco cluster-check-eco \
+    chip-wires-router chip-wires-drc handoff handoff-check; do
     grep -q "^$name " $STATUS || echo "$name NOTRUN" >> $STATUS
 done
 
-python3 scripts/signoff_summary.py --status $STATUS build/signoff/slice/report.json build/signoff/cluster/report.json
+python3 scripts/signoff_summary.py --status $STATUS build/signoff/slice/report.json build/signoff/cluster/report.json \
+    build/signoff/cluster_eco/report.json

@@ -2,8 +2,8 @@ read_db $::env(HANDOFF_ODB)
 set out $::env(HANDOFF_DIR)
 
 # ABSTRACT
-# The obstructions follow the drawn metal rather than blocking whole layers, so that the reserved M6 tracks
-# stay open to the chip's router over the whole cluster.
+# The slices' obstructions come from their own abstract, which blocks M6 over each slice, reserved tracks
+# included. handoff.py then opens the reserved tracks (open_tracks.py).
 write_abstract_lef $out/tfe_cluster.lef
 
 # PARASITICS

@@ -302,6 +302,19 @@ def main():
                    "environment": {"HANDOFF_ODB": str(cluster_odb), "HANDOFF_DIR": str(work)}}], 1)
     print("handoff: cluster LEF and SPEF written")
 
+    # RESERVED M6 TRACKS
+    # Both abstracts block M6 wherever the slice's bloated abstract does, reserved tracks included. The
+    # obstructions are cut so that every reserved track is open over the whole macro, with each other track
+    # covered by a strip of its own.
+    # The abstracts as written, as release 1.0 handed them over, are kept among the logs for the check.
+    for lef in ("tfe_slice.lef", "tfe_cluster.lef"):
+        shutil.copy2(work / lef, logs / lef.replace(".lef", "_blocked.lef"))
+        opened = subprocess.run([sys.executable, str(HERE / "open_tracks.py"), str(work / lef), "--out", str(work / lef)],
+                                capture_output=True, text=True)
+        print(opened.stdout.strip())
+        if opened.returncode != 0:
+            fail(f"{lef}: the reserved tracks were not opened: {opened.stderr.strip() or opened.stdout.strip()}")
+
     # CONSTRAINTS
     # One file for each level, mode and corner: the budgets' reference register is the one nearest the mean
     # clock arrival of that corner, which is not the same register at every corner.
@@ -346,11 +359,42 @@ def main():
     # MANIFEST
     sources = {name: shown(source) for name, source in copies.items()}
     sources["tfe_cluster.lef"] = shown(cluster_odb)
+    sources["tfe_slice.lef"] += " (reserved M6 tracks opened)"
     sources.update({f"tfe_cluster_{corner}.spef": shown(cluster_odb) for corner in CORNERS})
     sources.update({session["out"].name: shown(Path(session["environment"]["HANDOFF_SOURCE_SDC"]))
                     for session in sessions})
     sources["tfe_test.json"] = f"{shown(args.slice_scan)} {shown(args.cluster_scan)}"
     (work / "manifest.json").write_text(json.dumps({"sources": sources}, indent=1) + "\n")
+
+    # CLUSTER TIMING VIEWS
+    # The chip times the cluster in func, which covers BIST as well because bist gives the same port arcs, and
+    # in shift. Each session reads the cluster flat and writes the late view and its early companion.
+    view_names = {"func": "tfe_cluster_{corner}", "shift": "tfe_cluster_shift_{corner}"}
+    view_sessions = []
+    for mode, pattern in view_names.items():
+        for corner in CORNERS:
+            name = pattern.format(corner=corner)
+            view_sessions.append({
+                "name": f"timing view {name}", "log": logs / f"liberty_{name}.log",
+                "out": [work / f"{name}.lib", work / f"{name}_min.lib"],
+                "inputs": [args.cluster_results / "6_final.v", args.slice_results / "6_final.v", cluster_odb,
+                           args.slice_views / f"tfe_slice_{corner}.spef", ROOT / "constraints/cluster.sdc"],
+                "command": ["sta", "-no_init", "-no_splash", "-exit", str(HERE / "cluster_liberty.tcl")],
+                "environment": {"HANDOFF_CORNER": corner, "HANDOFF_MODE": mode, "HANDOFF_TOP": "tfe_cluster",
+                                "HANDOFF_NETLISTS": f"{work / 'tfe_cluster.v'} {work / 'tfe_slice.v'}",
+                                "HANDOFF_SPEF": str(work / f"tfe_cluster_{corner}.spef"),
+                                "HANDOFF_BLOCKS": f"{{u_slice?}} {{{work / f'tfe_slice_{corner}.spef'}}}",
+                                "HANDOFF_SOURCE_SDC": str(ROOT / "constraints/cluster.sdc"),
+                                "HANDOFF_OUT": str(work / f"{name}.lib"),
+                                "HANDOFF_MIN_OUT": str(work / f"{name}_min.lib")}})
+    run_sessions(view_sessions, args.jobs)
+    for session in view_sessions:
+        for written in session["out"]:
+            if not written.is_file() or not re.search(r'^\s*cell \("tfe_cluster"\)', written.read_text(), re.M):
+                fail(f"{session['name']}: no cell tfe_cluster in {written.name}, see {session['log']}")
+            sources[written.name] = " ".join(shown(path) for path in session["inputs"])
+    (work / "manifest.json").write_text(json.dumps({"sources": sources}, indent=1) + "\n")
+    print(f"handoff: {2 * len(view_sessions)} cluster timing views written")
 
     if out.exists():
         shutil.rmtree(out)
