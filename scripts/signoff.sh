@@ -1,7 +1,8 @@
 #!/bin/bash
-# Rebuilds both levels from synthesis to GDS, signs both off and runs the own checks on the final databases.
+# Rebuilds both levels from synthesis to GDS, then the cluster's ECO, signs all three off and runs the own
+# checks on the final databases and the hand-off.
 #
-# The whole run takes longer than one working session on this machine (about 9 hours), so it resumes: each
+# The whole run takes about five hours on this machine, so it resumes: each
 # step leaves a stamp, build/stamps/NAME.key, holding a key made from the step's name and command, the key
 # of the step before it, the tools' versions and the content (not the dates) of every tracked file the
 # build reads. A step whose stamp holds the same key is skipped; any other step runs again, and so does
@@ -140,15 +141,16 @@ if grep -q "slice-views PASS" $STATUS; then
     slice_signoff_pid=$!
     wait $cluster_pid $slice_signoff_pid
 fi
-# METAL-ONLY ECO
+
+# CLUSTER ECO
 # The cluster's ECO (eco/cluster) starts from the released cluster's final database and runs beside the
 # release's sign-off; its own sign-off, checks and the hand-off follow.
 ECO_KEY=$(echo "$TOOLS $(content_key eco)" | sha256sum | cut -d' ' -f1)
 ECO="make -f eco/cluster/Makefile NUM_CORES=10"
 
 eco_flow() {
-    step cluster-eco-reroute $ECO_KEY cluster-gds - -- $ECO reroute || return 1
-    step cluster-eco-final $ECO_KEY cluster-eco-reroute - -- $ECO final
+    step cluster-eco-rule $ECO_KEY cluster-gds - -- $ECO rule || return 1
+    step cluster-eco-final $ECO_KEY cluster-eco-rule - -- $ECO final
 }
 
 release_checks() {
@@ -161,8 +163,8 @@ release_checks() {
     step cluster-check $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
 }
 
-# The ECO keeps the netlist (sign-off's frozen check), so scan shift and reset need no second run; flat
-# timing does, on the ECO's parasitics.
+# The ECO keeps the netlist and every wire (sign-off's frozen check), so scan shift and reset need no second
+# run. Flat timing runs again on the parasitics that the ECO's sign-off extracted.
 eco_checks() {
     step flat-timing-eco $CHECK_KEY signoff-cluster-eco - -- \
         make flat-timing CLUSTER_SIGNOFF=build/signoff/cluster_eco FLAT_WORK=build/checks/flat_timing_eco
@@ -202,7 +204,7 @@ if grep -q "cluster-gds PASS" $STATUS; then
 fi
 
 # A step that was not reached is listed as NOTRUN, which the summary counts as a failure.
-for name in signoff-slice signoff-cluster cluster-eco-reroute cluster-eco-final eco-config signoff-cluster-eco \
+for name in signoff-slice signoff-cluster cluster-eco-rule cluster-eco-final eco-config signoff-cluster-eco \
     release-cluster-eco scan-shift reset-x flat-timing slice-check-final cluster-check flat-timing-eco cluster-check-eco \
     chip-wires-router chip-wires-drc handoff handoff-check; do
     grep -q "^$name " $STATUS || echo "$name NOTRUN" >> $STATUS

@@ -12,18 +12,25 @@ WORK := $(ROOT)/build/eco/cluster
 SLICE := $(ROOT)/build/flow/slice/results/asap7/slice/base
 FLOW = $(MAKE) -s -f $(ROOT)/flow/Makefile NUM_CORES=$(NUM_CORES) CLUSTER_VARIANT=eco
 
-.PHONY: all reroute final config-check chip-wires chip-wires-drc chip-wires-router
 
-all: reroute final
+.PHONY: all rule final config-check chip-wires chip-wires-drc chip-wires-router
 
-# REROUTE
-# The released routed database is the start; the result stands as the variant's filled database, so that the
-# flow's own final report and GDS steps take it from there. The scan record goes with it unchanged.
-reroute:
+all: rule final
+
+# RULE
+# The released final database is the start. The tree net whose non-default rule can't be met beside a
+# reserved track is found there (the check fails on it), gets a rule with M6's own spacing, and the result is
+# checked again. It stands as the variant's filled database, so that the flow's own final report and GDS
+# steps take it from there. The scan record goes with it unchanged.
+rule:
 	rm -rf $(RESULTS) $(WORK)
 	mkdir -p $(RESULTS) $(WORK)
-	$(OPENROAD) $(ECO_DIR)/reroute.py --threads $(NUM_CORES) --start $(RELEASED)/6_final.odb --out $(RESULTS)/6_1_fill.odb \
-		--report $(WORK)/reroute_drc.rpt 2>&1 | tee $(WORK)/reroute.log; test $${PIPESTATUS[0]} -eq 0
+	! $(OPENROAD) $(ECO_DIR)/reserved_spacing.py --start $(RELEASED)/6_final.odb > $(WORK)/rule_release_1.0.log 2>&1
+	grep -q 'nets whose rule asks more M6 spacing than a reserved track leaves: [1-9]' $(WORK)/rule_release_1.0.log
+	$(OPENROAD) $(ECO_DIR)/reserved_spacing.py --start $(RELEASED)/6_final.odb --out $(RESULTS)/6_1_fill.odb \
+		2>&1 | tee $(WORK)/rule.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) $(ECO_DIR)/reserved_spacing.py --start $(RESULTS)/6_1_fill.odb 2>&1 | tee $(WORK)/rule_check.log; \
+		test $${PIPESTATUS[0]} -eq 0
 	cp $(RELEASED)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(RELEASED)/6_final.sdc $(RESULTS)/6_final.sdc
 	cp -p $(RELEASED)/scan_chains.txt $(RESULTS)/scan_chains.txt

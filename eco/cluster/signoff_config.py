@@ -25,12 +25,13 @@ odb = "$layout_odb"
 gds = "$layout_gds"
 
 # FROZEN
-# Only the wiring of the rerouted nets may change, on the layers that the reroute touches.
+# The ECO changes one net's non-default rule and no shape: cells, places, pins, outline and the wires and vias
+# of every layer stay as released.
 [frozen]
 start = "build/flow/cluster/results/asap7/cluster/final/6_final.odb"
 keep = ["netlist", "clock_tree", "placement", "base_layers", "pins", "outline"]
 layers = [LAYERS]
-reason = "metal-only ECO: the crossbar tree net that crossed M6 beside a reserved track is rerouted on M2 to M5, with the nets around it"
+reason = "the ECO gives one crossbar tree net a non-default rule with M6's own spacing, beside the reserved tracks, and moves no wire"
 
 # ECO TARGETS
 [[goal]]
@@ -42,7 +43,7 @@ max = 0
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layers", default="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7")
+    parser.add_argument("--layers", default="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9")
     parser.add_argument("--check", action="store_true", help="fail if the committed file differs")
     args = parser.parse_args()
 
