@@ -102,6 +102,16 @@ checks-bad:
 	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/described_chain.v --top described_chain \
 		--description tests/cases/bad_scan/described_chain.json --work build/checks/bad_scan_described
 	! $(PYTHON) scripts/signoff_summary.py --status tests/cases/bad_summary/status.txt
+	! $(PYTHON) scripts/checks/liberty_check.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
+		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
+		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_liberty/boundary.sdc \
+		--view 'func=tests/cases/bad_liberty/shifted/timing_top_{corner}.lib' --corner slow --group 'data=data_*' \
+		--work build/checks/bad_liberty
+	$(PYTHON) scripts/checks/liberty_check.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
+		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
+		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_liberty/boundary.sdc \
+		--view 'func=tests/cases/bad_liberty/good/timing_top_{corner}.lib' --corner slow --group 'data=data_*' \
+		--work build/checks/good_liberty
 	$(PYTHON) scripts/checks/lef_tracks.py tests/cases/bad_lef/tfe_slice_release.lef \
 		--layout tests/cases/bad_lef/tfe_slice_m6.txt --expect obstructed,spacing
 	mkdir -p build/checks/lef_tracks
@@ -141,6 +151,12 @@ handoff-check:
 		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_slice
 	$(PYTHON) scripts/checks/scan_shift.py $(HANDOFF_DIR)/tfe_cluster.v $(HANDOFF_DIR)/tfe_slice.v --top tfe_cluster \
 		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_cluster
+	$(PYTHON) scripts/checks/liberty_check.py --top tfe_cluster --netlist $(HANDOFF_DIR)/tfe_cluster.v \
+		--netlist $(HANDOFF_DIR)/tfe_slice.v --spef '$(HANDOFF_DIR)/tfe_cluster_{corner}.spef' \
+		--block 'u_slice?=$(HANDOFF_DIR)/tfe_slice_{corner}.spef' --sdc constraints/cluster.sdc \
+		--view 'func=$(HANDOFF_DIR)/tfe_cluster_{corner}.lib' \
+		--view 'shift=$(HANDOFF_DIR)/tfe_cluster_shift_{corner}.lib' \
+		--jobs $(HANDOFF_JOBS) --work $(HANDOFF_WORK)/liberty_cluster
 	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/tfe_slice.lef --layout $(HANDOFF_SLICE_VIEWS)/tfe_slice.gds
 	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/tfe_cluster.lef --layout $(HANDOFF_CLUSTER)/6_final.gds
 	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/logs/tfe_slice_blocked.lef \

@@ -70,10 +70,13 @@ chip-wires-drc: chip-wires
 	@grep -q '^SIGNOFF PARTIAL' $(WORK)/chip_wires_drc.log
 
 # The cluster's own metal is checked with the slices left out, and the slice's own layout alone; the slice is
-# the same in both releases, and MY keeps every y, so its one check covers all four placements.
+# the same in both releases, and MY keeps every y, so its one check covers all four placements. On the
+# release-1.0 layout only the tiles of the two landings that the router marked are checked, for the record.
+SPOTS = 116.4,176.0,116.7,192.0
+
 chip-wires-router:
 	mkdir -p $(WORK)
-	-$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(RELEASED)/6_final.odb --without tfe_slice \
+	-$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(RELEASED)/6_final.odb --without tfe_slice --box $(SPOTS) \
 		--report $(WORK)/chip_wires_router_release_1.0.rpt > $(WORK)/chip_wires_router_release_1.0.log 2>&1
 	@grep -q 'chip wires drawn' $(WORK)/chip_wires_router_release_1.0.log || \
 		{ echo "chip wires: the router check of the release-1.0 copy did not run"; exit 1; }
