@@ -16,7 +16,8 @@ Placing the cluster
   M8 and M9 carry power only.
 * Every third M6 track (y = 16 nm + k x 192 nm from the cluster origin) is
   free of signal and supply metal over the whole cluster. The shader cores'
-  load and store buses can use those tracks across the cluster.
+  load and store buses can use those tracks across the cluster, and both
+  hand-off abstracts leave them open (Reserved M6 tracks, below).
 * The cluster is fed from M9 at its bump model: VDD and VSS pads 16 um wide
   in a checkerboard on a 50 um grid, so that each rail repeats every 100 um
   along rows and columns, 17 pads a rail. Each pad lands on the three (VDD) or
@@ -95,8 +96,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, from
-the slice's ``base`` build and the cluster build named by ``CLUSTER_VARIANT``
-(``final`` by default, the build of runs/r11). The slice's LEF, GDS, Liberty
+the slice's ``base`` build and the cluster build named by ``CLUSTER_VARIANT``:
+``eco`` by default since release 1.1, the cluster's ECO on the release-1.0
+database (``eco/cluster``, runs/r12), or ``final``, the release-1.0 build. The slice's LEF, GDS, Liberty
 and SPEF are the files that ``make -C flow slice-views`` wrote from the
 slice's final database, and the target stops if they are older than that
 database. It also stops if a level's scan record is newer than its final
@@ -189,10 +191,37 @@ them. It names registers inside the slices (the ``clk`` budgets refer to a
 register in ``u_slice1``, and ``bist`` holds the four ``bist_run``
 registers), so it must be read with both netlists.
 
-Note that ``write_abstract_lef`` blocks M6 over the whole cluster in
-``tfe_cluster.lef``, the reserved tracks included, because the slice's own
-abstract blocks every layer that it uses. The layout keeps those tracks free
-(``make -C flow cluster-check``), but the abstract does not show them yet.
+Reserved M6 tracks
+~~~~~~~~~~~~~~~~~~
+
+Both abstracts leave every reserved M6 track open over the whole macro, and
+cover every other M6 track with an obstruction strip of its own, one wire
+(32 nm) wide. All other layers and every pin are as ``write_abstract_lef``
+wrote them. The kit's technology LEF sets ``USEMINSPACING OBS OFF``, so a
+router takes an obstruction wider than a wire as wide metal and keeps 72 nm
+from it. Cutting only the reserved tracks out of one large obstruction
+therefore leaves 96 nm strips between them that still shut the tracks, and
+the strips are made one track each for that reason. A chip wire on a
+reserved track then sees a 32 nm strip 32 nm away on each side, as it would
+see a neighbouring wire.
+
+``scripts/handoff/open_tracks.py`` rewrites the M6 obstructions of
+``tfe_slice.lef`` and ``tfe_cluster.lef`` after they are written. The
+abstracts as ``write_abstract_lef`` leaves them, which block M6 everywhere as
+in release 1.0, are kept in ``build/handoff/logs`` as
+``tfe_slice_blocked.lef`` and ``tfe_cluster_blocked.lef``. The slice abstract
+that the cluster's own flow reads (``build/flow/slice/views/tfe_slice.lef``)
+stays blocked, so that the cluster routes nothing over a slice below M7.
+
+``make handoff-check`` holds each abstract to its layout with
+``scripts/checks/lef_tracks.py``. It reads every drawn M6 shape of the GDS,
+flattened (the cluster's GDS holds the slice layout under all four
+instances, R0 and MY), and fails if an obstruction or pin comes within 48 nm
+of a reserved track's centre line, if an M6 shape wider than a wire comes
+within 72 nm of it, or if a drawn M6 shape lies outside the abstract's M6
+obstructions and pins. The check must fail on both blocked abstracts, and
+``make checks-bad`` shows it failing on the release-1.0 slice abstract and
+on an opened abstract that leaves three drawn shapes uncovered.
 
 ``make handoff-check`` times each final netlist with the committed
 constraints and with the hand-off SDC in every mode and corner, and fails if
@@ -218,6 +247,127 @@ On the views of runs/r11 (``make handoff-check``, the last step of ``make signof
    * - cluster
      - chains against ``tfe_test.json``
      - 60 chains match, shift simulation passes
+
+Cluster timing views
+~~~~~~~~~~~~~~~~~~~~
+
+The chip places the cluster twice and times it through Liberty views of
+``tfe_cluster``, written by ``make handoff`` from the final cluster read
+flat: its netlist with the slice netlist under the four instances, the
+cluster SPEF, and the slice SPEF under each instance. Each view is a pair.
+The late view serves setup, and both analyses when it is read alone. The
+early view (``_min.lib``) holds the early clock-to-output and the early input
+capacitances, and is read with ``read_liberty -min``. Without it, hold at the
+cluster's outputs is optimistic by up to 31 ps at SS, because
+``write_timing_model`` keeps a single, late, clock-to-output table. Library
+names are the file names without ``.lib``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - views, each with its ``_min.lib``
+     - the chip times
+   * - ``func``
+     - ``tfe_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - functional operation and BIST, ``clk`` at 892.8 ps and ``pclk`` at 10 ns
+   * - ``shift``
+     - ``tfe_cluster_shift_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - scan shift, both clocks at 4 ns with ``scan_en`` and ``test_mode`` at 1
+
+BIST needs no view of its own. Its constraints hold the four ``bist_run``
+registers at 1, which moves only the collars' muxes inside the slices, and
+the ``bist`` views we wrote equal the ``func`` views at all three corners,
+in each of the 40,309 numbers of a view. Shift needs its own, because
+``scan_en`` and ``test_mode`` change the paths at the ports, and only shift
+times ``scan_in`` and ``scan_out`` for setup. Corners ``slow``, ``typical``
+and ``fast`` are the kit's SS, TT and FF libraries, one OpenSTA session each.
+
+The views leave out derates and clock uncertainty, which the chip applies,
+and take source latency 0 with propagated clocks. ``write_timing_model``
+writes a draft with the constraints' input driver (``BUFx2_ASAP7_75t_R``)
+and 10 fF loads in place. Each arc is then set so that the view, driven and
+loaded the same way, gives the flat figure. This removes the driver's delay
+into each port net, which the chip adds again at the pin, and the 10 fF that
+the draft's output tables count twice. Views written without the driver, as
+the slice's are, differed from the flat timing by up to 12 ps on late
+clock-to-output (wire to the pin under 10 fF) and 7.5 ps on the ``apb_``
+inputs (the 12.5 fF ``pclk`` port net driven by the buffer).
+
+``make handoff-check`` runs ``scripts/checks/liberty_check.py``. For each
+mode and corner it times every port of the interface's groups with a port
+delay of 0 against its clock, on the flat netlist and on a wrapper holding
+the view pair, both with the buffer on every input (the clock included),
+10 fF on every output and no derates or uncertainty. It fails on a setup,
+hold or clock-to-output figure that differs by more than 1 ps, on a port
+missing on either side, on an arc timed on one side only, on a group without
+a timed port, on a late and an early view whose setup or hold arcs differ,
+and on a session that does not finish. The figures below come
+from release 1.0's database (build r11). The view and the flat timing agree
+to 0.00 ps on every port. Times are in ps from the edge at the input of the
+clock port's buffer. Each entry is the largest setup, hold or late
+clock-to-output over the group's ports, or the smallest early
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``
+     - SS
+     - TT
+     - FF
+   * - ``quad_`` in, setup / hold
+     - -105.2 / 355.5
+     - -100.7 / 290.9
+     - -93.6 / 255.4
+   * - ``quad_ready``, late / early
+     - 777.9 / 726.4
+     - 587.0 / 549.9
+     - 485.8 / 449.3
+   * - ``l1_gnt``, setup / hold
+     - -120.6 / 367.9
+     - -97.6 / 293.5
+     - -78.0 / 251.5
+   * - ``l1_req_``, late / early
+     - 856.1 / 616.1
+     - 622.3 / 460.1
+     - 489.0 / 370.5
+   * - ``filt_ready``, setup / hold
+     - -115.6 / 381.4
+     - -86.9 / 290.4
+     - -65.1 / 240.1
+   * - ``filt_`` out, late / early
+     - 871.0 / 641.4
+     - 636.0 / 482.6
+     - 501.3 / 392.9
+   * - ``apb_`` in, setup / hold
+     - 494.0 / 126.1
+     - 376.5 / 88.0
+     - 311.0 / 72.6
+   * - ``apb_`` out, late / early
+     - 478.1 / 370.3
+     - 326.5 / 260.7
+     - 243.4 / 198.4
+   * - ``scan_in``, hold
+     - 398.8
+     - 300.1
+     - 251.1
+   * - ``scan_out``, early
+     - 624.0
+     - 469.8
+     - 382.5
+
+In shift the constraints hold ``scan_en`` at 1, and it reaches the SE pin of
+every clock gate (``ICGx2_ASAP7_75t_R``) too. OpenSTA then keeps only the
+kit's conditional falling arc from CLK to GCLK, so every flop behind a clock
+gate would be unclocked, and the chains begin on such flops: no ``scan_in``
+and only 13 of the 60 ``scan_out`` ports were timed that way. The shift
+views, and the check's shift sessions, therefore hold the scan flops' SE pins
+at 1 and leave ``scan_en`` free (``scripts/handoff/shift_case.tcl``). That
+selects the same shift paths, the gates pass the clock as they do on the
+tester, and every port is timed. A chip that times the cluster in shift
+with ``scan_en`` held at its pin gets the same arcs, since the views carry
+no condition on ``scan_en``.
 
 Bring-up sequence
 -----------------

@@ -78,7 +78,7 @@ chip-wires-router:
 	mkdir -p $(WORK)
 	-$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(RELEASED)/6_final.odb --without tfe_slice --box $(SPOTS) \
 		--report $(WORK)/chip_wires_router_release_1.0.rpt > $(WORK)/chip_wires_router_release_1.0.log 2>&1
-	@grep -q 'chip wires drawn' $(WORK)/chip_wires_router_release_1.0.log || \
+	@grep -q 'router markers in' $(WORK)/chip_wires_router_release_1.0.log || \
 		{ echo "chip wires: the router check of the release-1.0 copy did not run"; exit 1; }
 	@grep 'router markers' $(WORK)/chip_wires_router_release_1.0.log
 	$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(RESULTS)/6_final.odb --without tfe_slice \

@@ -93,8 +93,8 @@ puts "CHECK note port delays 0, no derates, no clock uncertainty, source latency
 # SHIFT
 # scan_en is held at the scan flops' SE pins instead of the port (shift_case.tcl).
 source [file join [file dirname [info script]] .. handoff shift_case.tcl]
-if {$::env(TFE_SDC_MODE) eq "shift" && [llength $::env(CHECK_VIEWS)] == 0} {
-    puts "CHECK note shift: scan_en held at the SE pins of [hold_scan_flops_in_shift] scan flops"
+if {$::env(TFE_SDC_MODE) eq "shift"} {
+    puts "CHECK note shift: scan_en free, held at the SE pins of [hold_scan_flops_in_shift] scan flops"
 }
 
 # PARASITICS

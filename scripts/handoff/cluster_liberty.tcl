@@ -184,6 +184,9 @@ read_liberty -min $draft_min
 read_verilog $wrapper
 link_design ${top}_wrapper
 read_constraints {set_timing_derate set_input_delay set_output_delay}
+if {$::env(HANDOFF_MODE) eq "shift"} {
+    hold_scan_flops_in_shift
+}
 
 # A clock pin's arrival is counted from its own edge.
 set clock_edges {}
