@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 PYTHON ?= python3
 export TMPDIR := /tmp
@@ -102,11 +103,14 @@ checks-bad:
 	! $(PYTHON) scripts/checks/scan_shift.py tests/cases/bad_scan/described_chain.v --top described_chain \
 		--description tests/cases/bad_scan/described_chain.json --work build/checks/bad_scan_described
 	! $(PYTHON) scripts/signoff_summary.py --status tests/cases/bad_summary/status.txt
+	mkdir -p build/checks
 	! $(PYTHON) scripts/checks/liberty_check.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
 		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
 		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_liberty/boundary.sdc \
 		--view 'func=tests/cases/bad_liberty/shifted/timing_top_{corner}.lib' --corner slow --group 'data=data_*' \
-		--work build/checks/bad_liberty
+		--work build/checks/bad_liberty > build/checks/bad_liberty.log 2>&1
+	cat build/checks/bad_liberty.log
+	grep -q 'data_out rise clock-to-output max 177.55 ps in the view, 175.55 ps on the netlist' build/checks/bad_liberty.log
 	$(PYTHON) scripts/checks/liberty_check.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
 		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
 		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_liberty/boundary.sdc \

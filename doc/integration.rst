@@ -110,7 +110,9 @@ databases. A kept copy of a record can be given instead
 ``manifest.json`` there names the source of every file.
 
 The run column gives the build that the views were last written from:
-r11, the ``make signoff`` run of release 1.0.
+r11, the ``make signoff`` run of release 1.0, or r12, the ECO's runs on that
+build. Release 1.1's hand-off comes from its own ``make signoff`` run, which
+has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +121,10 @@ r11, the ``make signoff`` run of release 1.0.
      - file in ``build/handoff``
      - written by
      - run
-   * - slice abstract
+   * - slice abstract, reserved M6 tracks open
      - ``tfe_slice.lef``
-     - ``make -C flow slice-views``
-     - r11
+     - ``make -C flow slice-views``, then ``make handoff``
+     - r12
    * - slice layout
      - ``tfe_slice.gds``
      - ``make -C flow slice-gds slice-views``
@@ -143,18 +145,23 @@ r11, the ``make signoff`` run of release 1.0.
      - ``tfe_slice_MODE_CORNER.sdc``
      - ``make handoff``
      - r11
-   * - cluster abstract
+   * - cluster abstract, reserved M6 tracks open
      - ``tfe_cluster.lef``
      - ``make handoff``
-     - r11
+     - r12
    * - cluster layout
      - ``tfe_cluster.gds``
-     - ``make -C flow cluster-gds``
-     - r11
+     - ``make -f eco/cluster/Makefile final``
+     - r12
    * - cluster netlist
      - ``tfe_cluster.v``
-     - ``make -C flow cluster-final``
-     - r11
+     - ``make -f eco/cluster/Makefile final``
+     - r12
+   * - cluster timing, ``func`` and ``shift``, SS, TT and FF, late and early
+     - ``tfe_cluster_slow.lib``, ``_slow_min.lib``, ...,
+       ``tfe_cluster_shift_fast_min.lib``
+     - ``make handoff``
+     - r12
    * - cluster parasitics, each corner
      - ``tfe_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make handoff``
@@ -247,6 +254,12 @@ On the views of runs/r11 (``make handoff-check``, the last step of ``make signof
    * - cluster
      - chains against ``tfe_test.json``
      - 60 chains match, shift simulation passes
+   * - cluster
+     - Liberty views, 2 modes x 3 corners
+     - pass, 57,000 figures, largest difference 0.00 ps (runs/r12)
+   * - slice, cluster
+     - abstracts against the reserved M6 tracks and the layouts
+     - pass, 851 and 1,841 tracks open; the blocked abstracts fail (runs/r12)
 
 Cluster timing views
 ~~~~~~~~~~~~~~~~~~~~
@@ -302,9 +315,12 @@ the view pair, both with the buffer on every input (the clock included),
 hold or clock-to-output figure that differs by more than 1 ps, on a port
 missing on either side, on an arc timed on one side only, on a group without
 a timed port, on a late and an early view whose setup or hold arcs differ,
-and on a session that does not finish. The figures below come
-from release 1.0's database (build r11). The view and the flat timing agree
-to 0.00 ps on every port. Times are in ps from the edge at the input of the
+and on a session that does not finish. The figures below come from the
+ECO's database (runs/r12), whose wires and so whose timing are release
+1.0's. The view and the flat timing agree to 0.00 ps on every port, in
+57,000 figures over both modes and three corners. In shift every ``scan_in``
+and ``scan_out`` is timed: at SS, ``scan_in`` setup 114.6 ps and hold
+398.8 ps, ``scan_out`` late 985.5 ps and early 624.0 ps. Times are in ps from the edge at the input of the
 clock port's buffer. Each entry is the largest setup, hold or late
 clock-to-output over the group's ports, or the smallest early
 clock-to-output.

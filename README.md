@@ -65,7 +65,7 @@ yet. What is still open is listed under Open.
 | ECO: router markers | 0 | tree rule against the reservation: 1 net, 2 via landings at 32 nm under a 64 nm rule in release 1.0; none after the ECO | `eco/cluster/reserved_spacing.py`, runs/r12 |
 | chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks: drc 3 of 3, 0 markers beyond the stock rules (220,502 stock markers, as without the wires), on release 1.0 and on the ECO; router's checker: no marker naming the wires | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router`, runs/r12 |
 | abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, 5,807 and 70,594 drawn M6 shapes covered; the blocked abstracts of release 1.0 fail on every track | `lef_tracks.py` in `make handoff-check`, runs/r12 |
-| cluster timing views | within 1 ps of the netlist | RESULT_LIBERTY_README | `liberty_check.py` in `make handoff-check`, runs/r12 |
+| cluster timing views | within 1 ps of the netlist | 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps; in shift every `scan_in` and `scan_out` is timed; one clock-to-output arc moved by 2 ps fails the check | `liberty_check.py` in `make handoff-check`, runs/r12 |
 | cells | slice 26,000, spine 14,000 planned | slice 43,190 after synthesis, 50,722 routed; spine 22,188 after synthesis, 30,710 routed | sign-off, checks, runs/r11 |
 
 The bench and mutant figures come from `signoff run` on the committed
