@@ -177,3 +177,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 5,290
      - ``r11_release.rst``
+   * - r12
+     - cluster
+     - ECO on the r11 build (rule only, no wire moved), SIGNOFF PASS of ``cluster_eco``; chip-wire DRC clean; abstracts and timing views checked
+     - +7.25
+     - 0
+     - +4.37
+     - 0
+     - 0
+     - 5,290
+     - ``r12_eco.rst``
+   * - r12
+     - cluster
+     - first ECO, reroute of 119 nets on M2 to M5 (dropped): sign-off FAIL on routing, lvs and parasitics
+     - +1.82 (flow)
+     -
+     -
+     - 0
+     - 124 (sign-off routing)
+     - 5,290
+     - ``r12_eco.rst``
