@@ -7,7 +7,7 @@ clean build folder later repeated with the same figures. They built and
 checked the ECO stage (``eco/cluster``), its sign-off configuration
 (``signoff/cluster_eco.toml``), the abstracts with the reserved M6 tracks
 open and the cluster's Liberty views, one part at a time, between 02:35 and
-RESULT_END UTC. The uninterrupted ``make signoff`` that releases 1.1 is not
+08:55 UTC. The uninterrupted ``make signoff`` that releases 1.1 is not
 part of this record.
 
 The two router markers
@@ -399,6 +399,62 @@ The same check run on ``tfe_slice_slow.lib`` against the flat slice found
 the slice's views off by up to +33 ps on late and +52 ps on early
 clock-to-output, -18 ps on setup and +15 ps on hold. The slice's views are
 release 1.0's and were not changed; flat timing judges the slice edges.
+
+make signoff, resumed
+---------------------
+
+``make signoff`` at commit f1ec356 then ran on the same build folder from
+05:36 UTC. Every build stage of both levels matched its stamp and was
+skipped; the slice's and the cluster's sign-off ran again because the
+checked files had changed. Step times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - minutes
+   * - signoff-slice (-j 4)
+     - SIGNOFF PASS, 28 checks
+     - 22
+   * - cluster-eco-rule, cluster-eco-final
+     - pass
+     - 0, 4
+   * - signoff-cluster (-j 12, beside the ECO)
+     - SIGNOFF PASS, 29 checks
+     - 30
+   * - signoff-cluster-eco (-j 12)
+     - SIGNOFF PASS, 30 checks
+     - 30
+   * - scan-shift, reset-x, flat-timing, slice-check-final, cluster-check
+       (release 1.0, beside the ECO's sign-off)
+     - pass
+     - 9, 1, 5, 0, 0
+   * - release-cluster-eco (``--release``, -j 6)
+     - SIGNOFF PASS, 31 checks
+     - 52
+   * - flat-timing-eco
+     - pass; setup +6.8 ps (func SS), hold +3.2 ps (func FF)
+     - 5
+   * - cluster-check-eco
+     - pass
+     - 0
+   * - chip-wires-router
+     - pass
+     - 46
+   * - chip-wires-drc
+     - pass; both copies PASS, 0 markers beyond the stock rules
+     - 33
+   * - handoff, handoff-check
+     - pass; SDC 0.0000 ps, Liberty 0.00 ps, abstracts open, blocked ones fail
+     - 10, 19
+
+Every step passed, and the summary of ``scripts/signoff_summary.py`` lists
+no failure; the run ended at 08:55, 3 h 18 min after it started.
+``runs/signoff.csv`` was left unchanged by the three ``--record`` runs. The
+chip-wire and hand-off steps ran one after the other here; ``make signoff``
+now runs the three router checks, the two DRC copies, and the chip-wire and
+hand-off steps side by side, which the run's step times allow.
 
 Not run or not checked
 ----------------------

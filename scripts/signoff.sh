@@ -2,7 +2,7 @@
 # Rebuilds both levels from synthesis to GDS, then the cluster's ECO, signs all three off and runs the own
 # checks on the final databases and the hand-off.
 #
-# The whole run takes about five hours on this machine, so it resumes: each
+# The whole run takes five to six hours on this machine, so it resumes: each
 # step leaves a stamp, build/stamps/NAME.key, holding a key made from the step's name and command, the key
 # of the step before it, the tools' versions and the content (not the dates) of every tracked file the
 # build reads. A step whose stamp holds the same key is skipped; any other step runs again, and so does
@@ -169,8 +169,9 @@ eco_checks() {
     step flat-timing-eco $CHECK_KEY signoff-cluster-eco - -- \
         make flat-timing CLUSTER_SIGNOFF=build/signoff/cluster_eco FLAT_WORK=build/checks/flat_timing_eco
     step cluster-check-eco $CHECK_KEY cluster-eco-final - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=eco
-    step chip-wires-router $CHECK_KEY cluster-eco-final - -- $ECO chip-wires-router
-    step chip-wires-drc $CHECK_KEY cluster-eco-final - -- $ECO chip-wires-drc
+    # The router's checker runs mostly on one thread, so its three layouts run side by side.
+    step chip-wires-router $CHECK_KEY cluster-eco-final - -- make -f eco/cluster/Makefile NUM_CORES=4 -j3 chip-wires-router
+    step chip-wires-drc $CHECK_KEY cluster-eco-final - -- make -f eco/cluster/Makefile NUM_CORES=5 -j2 chip-wires-drc
 }
 
 # HAND-OFF
@@ -196,9 +197,10 @@ if grep -q "cluster-gds PASS" $STATUS; then
         step release-cluster-eco $CHECK_KEY signoff-cluster-eco - -- \
             signoff run signoff/cluster_eco.toml --release -j 6 --out build/release/cluster_eco &
         eco_release_pid=$!
-        eco_checks
+        eco_checks &
+        eco_checks_pid=$!
         handoff_steps
-        wait $eco_release_pid
+        wait $eco_release_pid $eco_checks_pid
     fi
     wait $release_pid
 fi

@@ -13,7 +13,8 @@ SLICE := $(ROOT)/build/flow/slice/results/asap7/slice/base
 FLOW = $(MAKE) -s -f $(ROOT)/flow/Makefile NUM_CORES=$(NUM_CORES) CLUSTER_VARIANT=eco
 
 
-.PHONY: all rule final config-check chip-wires chip-wires-drc chip-wires-router
+.PHONY: all rule final config-check chip-wires chip-wires-drc chip-wires-drc-release chip-wires-drc-eco \
+	chip-wires-router chip-wires-router-release chip-wires-router-eco chip-wires-router-slice
 
 all: rule final
 
@@ -58,15 +59,21 @@ chip-wires:
 	$(PYTHON_EXE) $(ECO_DIR)/chip_wires.py --gds $(RELEASED)/6_final.gds --def $(RELEASED)/6_final.def \
 		--out $(WORK)/chip_wires_release_1.0.gds
 
-chip-wires-drc: chip-wires
+# The copies are judged side by side: make -j2 chip-wires-drc, make -j3 chip-wires-router.
+chip-wires-drc: chip-wires-drc-release chip-wires-drc-eco
+
+chip-wires-drc-release: chip-wires
 	cd $(ROOT) && $(CHIP_WIRES_DRC) -D layout_gds=build/eco/cluster/chip_wires_release_1.0.gds \
 		-D layout_odb=build/flow/cluster/results/asap7/cluster/final/6_final.odb \
 		--out build/signoff/cluster_eco_chip_wires_release_1.0 > $(WORK)/chip_wires_drc_release_1.0.log 2>&1 || true
 	@grep -q '^SIGNOFF ' $(WORK)/chip_wires_drc_release_1.0.log || \
 		{ echo "chip wires: the DRC of the release-1.0 copy did not finish"; exit 1; }
 	@tail -n 3 $(WORK)/chip_wires_drc_release_1.0.log
+
+chip-wires-drc-eco: chip-wires
 	cd $(ROOT) && $(CHIP_WIRES_DRC) -D layout_gds=build/eco/cluster/chip_wires.gds \
-		--out build/signoff/cluster_eco_chip_wires 2>&1 | tee $(WORK)/chip_wires_drc.log; test $${PIPESTATUS[0]} -eq 0
+		--out build/signoff/cluster_eco_chip_wires > $(WORK)/chip_wires_drc.log 2>&1
+	@tail -n 3 $(WORK)/chip_wires_drc.log
 	@grep -q '^SIGNOFF PARTIAL' $(WORK)/chip_wires_drc.log
 
 # The cluster's own metal is checked with the slices left out, and the slice's own layout alone; the slice is
@@ -74,15 +81,24 @@ chip-wires-drc: chip-wires
 # release-1.0 layout only the tiles of the two landings that the router marked are checked, for the record.
 SPOTS = 116.4,176.0,116.7,192.0
 
-chip-wires-router:
+chip-wires-router: chip-wires-router-release chip-wires-router-eco chip-wires-router-slice
+
+chip-wires-router-release:
 	mkdir -p $(WORK)
 	-$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(RELEASED)/6_final.odb --without tfe_slice --box $(SPOTS) \
 		--report $(WORK)/chip_wires_router_release_1.0.rpt > $(WORK)/chip_wires_router_release_1.0.log 2>&1
 	@grep -q 'router markers in' $(WORK)/chip_wires_router_release_1.0.log || \
 		{ echo "chip wires: the router check of the release-1.0 copy did not run"; exit 1; }
 	@grep 'router markers' $(WORK)/chip_wires_router_release_1.0.log
+
+chip-wires-router-eco:
+	mkdir -p $(WORK)
 	$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(RESULTS)/6_final.odb --without tfe_slice \
-		--report $(WORK)/chip_wires_router.rpt 2>&1 | tee $(WORK)/chip_wires_router.log; test $${PIPESTATUS[0]} -eq 0
+		--report $(WORK)/chip_wires_router.rpt > $(WORK)/chip_wires_router.log 2>&1
+	@grep 'router markers' $(WORK)/chip_wires_router.log
+
+chip-wires-router-slice:
+	mkdir -p $(WORK)
 	$(OPENROAD) $(ECO_DIR)/chip_wires_router.py --odb $(SLICE)/6_final.odb \
-		--report $(WORK)/chip_wires_router_slice.rpt 2>&1 | tee $(WORK)/chip_wires_router_slice.log; \
-		test $${PIPESTATUS[0]} -eq 0
+		--report $(WORK)/chip_wires_router_slice.rpt > $(WORK)/chip_wires_router_slice.log 2>&1
+	@grep 'router markers' $(WORK)/chip_wires_router_slice.log

@@ -22,8 +22,10 @@ SIGNOFF PASS at the slice (28 checks) and at the cluster (29 checks), with
 `signoff/pending` empty, and every own check passes. Release 1.1 adds the
 cluster's ECO (`eco/cluster`), hand-off abstracts with the reserved M6 tracks
 open, and the cluster's Liberty views. On the release-1.0 build the ECO's
-configuration ends SIGNOFF PASS (30 checks), and the checks of the chip wires,
-the abstracts and the timing views pass (runs/r12). The uninterrupted
+configuration ends SIGNOFF PASS (30 checks; its release run 31), and the
+checks of the chip wires, the abstracts and the timing views pass. A
+`make signoff` resumed on that build passed every step, from the two levels'
+sign-off to the hand-off check (runs/r12, 3 h 18 min). The uninterrupted
 `make signoff` from an empty build folder that releases 1.1 has not been run
 yet. What is still open is listed under Open.
 
@@ -61,7 +63,7 @@ yet. What is still open is listed under Open.
 | channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r11 |
 | M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r11 |
 | routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r11 |
-| sign-off, cluster ECO (release 1.1) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; frozen against release 1.0: 0 cells added, removed, resized or moved, 0 nets rerouted, wires of M1 to M9 unchanged; setup +7.25 ps, hold +4.37 ps | `signoff run signoff/cluster_eco.toml --record`, runs/r12 |
+| sign-off, cluster ECO (release 1.1) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; frozen against release 1.0: 0 cells added, removed, resized or moved, 0 nets rerouted, wires of M1 to M9 unchanged; setup +7.25 ps, hold +4.37 ps | `signoff run signoff/cluster_eco.toml --record`, `--release` (31 passed), runs/r12 |
 | ECO: router markers | 0 | tree rule against the reservation: 1 net, 2 via landings at 32 nm under a 64 nm rule in release 1.0; none after the ECO | `eco/cluster/reserved_spacing.py`, runs/r12 |
 | chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks: drc 3 of 3, 0 markers beyond the stock rules (220,502 stock markers, as without the wires), on release 1.0 and on the ECO; router's checker: no marker naming the wires | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router`, runs/r12 |
 | abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, 5,807 and 70,594 drawn M6 shapes covered; the blocked abstracts of release 1.0 fail on every track | `lef_tracks.py` in `make handoff-check`, runs/r12 |
@@ -110,7 +112,7 @@ Other targets:
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
 | `make -f eco/cluster/Makefile rule final` | the cluster's ECO on the release-1.0 database, to `build/flow/cluster/results/asap7/cluster/eco` |
 | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router` | copies of the ECO's and release 1.0's layouts with a wire on every reserved M6 track, judged by sign-off's DRC and by the router's checker |
-| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, then the cluster's ECO, runs `signoff run` at both levels and on the ECO (and `--release` on the ECO), the own checks on the final databases and the hand-off, and prints one line per level and check (`scripts/signoff.sh`; about 4 h to the release-1.0 databases on 15 cores from a clean build folder, and about 1.5 h more). It resumes: a step whose inputs' content is unchanged since it passed is skipped |
+| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, then the cluster's ECO, runs `signoff run` at both levels and on the ECO (and `--release` on the ECO), the own checks on the final databases and the hand-off, and prints one line per level and check (`scripts/signoff.sh`; about 3 h 20 min to the release-1.0 databases on 15 cores from a clean build folder, and about 2 h more). It resumes: a step whose inputs' content is unchanged since it passed is skipped |
 | `make handoff`, `make handoff-check` | writes the hand-off views of both levels into `build/handoff` and checks their constraints, abstracts, timing views and scan description against the final netlists and layouts (`doc/integration.rst`) |
 
 ## RTL freeze
