@@ -454,7 +454,10 @@ no failure; the run ended at 08:55, 3 h 18 min after it started.
 ``runs/signoff.csv`` was left unchanged by the three ``--record`` runs. The
 chip-wire and hand-off steps ran one after the other here; ``make signoff``
 now runs the three router checks, the two DRC copies, and the chip-wire and
-hand-off steps side by side, which the run's step times allow.
+hand-off steps side by side, which the run's step times allow. Run so on
+its own afterwards, ``make -f eco/cluster/Makefile -j3 chip-wires-router``
+took 20 min with the same results; the two DRC copies side by side were
+not run.
 
 Not run or not checked
 ----------------------
