@@ -197,3 +197,13 @@ One row per run that decided something. Slack is at SS in ps against the
      - 124 (sign-off routing)
      - 5,290
      - ``r12_eco.rst``
+   * - r13
+     - slice
+     - make signoff from an empty build at def0290 (release 1.1 attempt): SIGNOFF PASS, r11's figures; run cut by the session's end at the cluster's detailed route
+     - +8.25
+     - 0
+     - +8.89
+     - 0
+     - 0
+     - 7,045
+     - ``r13_release_run.rst``

@@ -26,8 +26,12 @@ configuration ends SIGNOFF PASS (30 checks; its release run 31), and the
 checks of the chip wires, the abstracts and the timing views pass. A
 `make signoff` resumed on that build passed every step, from the two levels'
 sign-off to the hand-off check (runs/r12, 3 h 18 min). The uninterrupted
-`make signoff` from an empty build folder that releases 1.1 has not been run
-yet. What is still open is listed under Open.
+`make signoff` from an empty build folder that releases 1.1 was started at
+commit def0290 (runs/r13). It repeated the slice's stages and sign-off to
+the figure, but this machine ran each stage at 1.3 to 2.8 times r11's time,
+so the whole run (about ten hours here, five to five and a half at r11's
+pace) could not end inside one session. Release 1.1 waits for that run. What
+is still open is listed under Open.
 
 ## Targets
 
@@ -138,8 +142,10 @@ row R2-7 of `doc/design_review.rst`.
 
 ## Release 1.1
 
-Not yet released: the uninterrupted `make signoff` at its commit is still to
-run. Changed since release 1.0, with the release-1.0 RTL and build scripts
+Not yet released: the uninterrupted `make signoff` at its commit has not
+ended. The attempt at def0290 (runs/r13) passed every step it reached, the
+slice's sign-off with r11's figures among them, and was cut by the end of
+its session. Changed since release 1.0, with the release-1.0 RTL and build scripts
 left as they are:
 
 - The cluster's ECO (`eco/cluster`), a scripted stage on the released
@@ -208,7 +214,11 @@ Known open items are listed under Open.
 
 - Release 1.1 has not been through one uninterrupted `make signoff` from an
   empty build folder; its figures come from runs on the release-1.0 build
-  (runs/r12).
+  (runs/r12). The attempt of runs/r13 (def0290) ran at about half r11's
+  pace and was cut by the end of its session after the slice's sign-off, in the cluster's detailed route; the whole
+  run needs a machine at r11's pace (five to five and a half hours) or a
+  session longer than ten hours. The side-by-side tail of
+  `scripts/signoff.sh` has not yet run as a whole.
 - The cluster's build scripts still give the tree's root nets a rule of
   64 nm on M6, so a rebuild brings the router's two markers back until the
   cluster's tree stage sets M6's own spacing in those rules (runs/r12); the
