@@ -22,8 +22,9 @@ reached by the time this record was written:
 * The cluster's synthesis, floorplan, placement, tree and global route, each
   PASS; its detailed route from 14:40 was still in its 6th (stubborn tiles)
   iteration at 17:10 with 6 violations, after 13,481, 2,292, 1,750, 46 and 6
-  in the iterations before. r11's route ended with 2 (the two M6 markers of
-  runs/r12) after 69 min.
+  in the iterations before, and by 17:34 its later iterations were down to
+  2, the count at which r11's route ended (the two M6 markers of runs/r12)
+  after 69 min; the step had not yet ended.
 
 The run was left going after this record landed; it is cut when the session
 ends, and no later step of it is recorded here.
