@@ -207,3 +207,13 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 7,045
      - ``r13_release_run.rst``
+   * - r14
+     - cluster
+     - r13's build resumed at the cluster's detailed route: every cluster stage and the release-1.0 own checks PASS, cluster SIGNOFF PASS with r11's figures; ECO tail cut by the session's end
+     - +7.25
+     - 0
+     - +4.37
+     - 0
+     - 0
+     - 5,290
+     - ``r14_resumed_run.rst``

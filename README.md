@@ -27,10 +27,11 @@ checks of the chip wires, the abstracts and the timing views pass. A
 `make signoff` resumed on that build passed every step, from the two levels'
 sign-off to the hand-off check (runs/r12, 3 h 18 min). The uninterrupted
 `make signoff` from an empty build folder that releases 1.1 was started at
-commit def0290 (runs/r13). It repeated the slice's stages and sign-off to
-the figure, but this machine ran each stage at 1.3 to 2.8 times r11's time,
-so the whole run (about ten hours here, five to five and a half at r11's
-pace) could not end inside one session. Release 1.1 waits for that run. What
+commit def0290 (runs/r13) and cut by the end of its session in the cluster's
+detailed route; resumed from its stamps in the next session (runs/r14), it
+rebuilt the cluster and its sign-off to r11's figures. On this machine the
+whole run takes about ten hours (five to five and a half at r11's pace),
+more than one session, so release 1.1 still waits for that run. What
 is still open is listed under Open.
 
 ## Targets
@@ -145,7 +146,9 @@ row R2-7 of `doc/design_review.rst`.
 Not yet released: the uninterrupted `make signoff` at its commit has not
 ended. The attempt at def0290 (runs/r13) passed every step it reached, the
 slice's sign-off with r11's figures among them, and was cut by the end of
-its session. Changed since release 1.0, with the release-1.0 RTL and build scripts
+its session; resumed from its stamps (runs/r14), it passed the cluster's
+stages, its sign-off (SIGNOFF PASS, 29 checks, r11's figures), the
+release-1.0 own checks and the ECO's sign-off (SIGNOFF PASS, 30 checks). Changed since release 1.0, with the release-1.0 RTL and build scripts
 left as they are:
 
 - The cluster's ECO (`eco/cluster`), a scripted stage on the released
@@ -215,10 +218,15 @@ Known open items are listed under Open.
 - Release 1.1 has not been through one uninterrupted `make signoff` from an
   empty build folder; its figures come from runs on the release-1.0 build
   (runs/r12). The attempt of runs/r13 (def0290) ran at about half r11's
-  pace and was cut by the end of its session after the slice's sign-off, in the cluster's detailed route; the whole
-  run needs a machine at r11's pace (five to five and a half hours) or a
-  session longer than ten hours. The side-by-side tail of
-  `scripts/signoff.sh` has not yet run as a whole.
+  pace and was cut by the end of its session after the slice's sign-off, in
+  the cluster's detailed route; resumed in runs/r14, it passed through the
+  ECO's sign-off (SIGNOFF PASS, 30 checks), flat timing on the ECO and the
+  hand-off before that session had to end, with the ECO's release run, the
+  chip-wire checks and the hand-off check still running. On this machine the release-1.0
+  stages alone take about seven hours, so the whole run needs a machine at
+  r11's pace (five to five and a half hours) or a session longer than ten
+  hours. The side-by-side tail of `scripts/signoff.sh` has not yet run as a
+  whole.
 - The cluster's build scripts still give the tree's root nets a rule of
   64 nm on M6, so a rebuild brings the router's two markers back until the
   cluster's tree stage sets M6's own spacing in those rules (runs/r12); the
