@@ -217,3 +217,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 5,290
      - ``r14_resumed_run.rst``
+   * - r15
+     - slice
+     - make signoff from an empty build folder at 85b02ba, one uninterrupted run: SIGNOFF PASS with r11's figures (release 1.1)
+     - +8.25
+     - 0
+     - +8.89
+     - 0
+     - 0
+     - 7,045
+     - ``r15_release_run.rst``
+   * - r15
+     - cluster
+     - the same run: SIGNOFF PASS of the cluster (29 checks) and of its ECO (30; release run 31), own checks, chip-wire checks and hand-off check PASS (release 1.1)
+     - +7.25
+     - 0
+     - +4.37; +3.2 flat
+     - 0
+     - 0
+     - 5,290
+     - ``r15_release_run.rst``

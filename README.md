@@ -16,64 +16,58 @@ The final cluster of runs/r11: four slices, left R0 and right MY, around the
 spine (`make -C flow cluster-routed-image`). The slice's routed layout is in
 `doc/slice_routed.png`.
 
-**Status: release 1.0 is signed off at both levels; release 1.1 is built
-and checked, but not released.** Release 1.0 (commit eec2dbf, runs/r11) ends
-SIGNOFF PASS at the slice (28 checks) and at the cluster (29 checks), with
-`signoff/pending` empty, and every own check passes. Release 1.1 adds the
-cluster's ECO (`eco/cluster`), hand-off abstracts with the reserved M6 tracks
-open, and the cluster's Liberty views. On the release-1.0 build the ECO's
-configuration ends SIGNOFF PASS (30 checks; its release run 31), and the
-checks of the chip wires, the abstracts and the timing views pass. A
-`make signoff` resumed on that build passed every step, from the two levels'
-sign-off to the hand-off check (runs/r12, 3 h 18 min). The uninterrupted
-`make signoff` from an empty build folder that releases 1.1 was started at
-commit def0290 (runs/r13) and cut by the end of its session in the cluster's
-detailed route; resumed from its stamps in the next session (runs/r14), it
-rebuilt the cluster and its sign-off to r11's figures. On this machine the
-whole run takes about ten hours (five to five and a half at r11's pace),
-more than one session, so release 1.1 still waits for that run. What
-is still open is listed under Open.
+**Status: releases 1.0 and 1.1 are signed off.** Release 1.0 (commit
+eec2dbf, runs/r11) ends SIGNOFF PASS at the slice (28 checks) and at the
+cluster (29 checks), with `signoff/pending` empty, and every own check
+passes. Release 1.1 (commit 85b02ba, runs/r15) adds the cluster's ECO
+(`eco/cluster`), hand-off abstracts with the reserved M6 tracks open, and
+the cluster's Liberty views. One uninterrupted `make signoff` from an empty
+build folder at 85b02ba passed every step in 5 h 11 min: SIGNOFF PASS at the
+slice (28 checks), the cluster (29) and the cluster's ECO (30; its release
+run 31), the own checks on both databases, the chip-wire checks and the
+hand-off check, with release 1.0's figures throughout. What is still open
+is listed under Open.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 passed | `signoff run signoff/slice.toml --record`, `--release`, runs/r11 |
-| clock, slice routed | 892.8 ps at SS | setup +8.25 ps, hold +8.89 ps (every mode and corner) | sign-off, runs/r11 |
-| slice electrical | Liberty limits | 19 of 19 items; worst slew 280.4 ps at SS | sign-off, runs/r11 |
-| slice port skew | 44.6 ps | 39.1 ps at SS, 0 of 762 port registers over | sign-off, runs/r11 |
-| slice IR drop | 1.0% share of 3% | 0.902% VDD, 0.903% VSS | sign-off, runs/r11 |
-| slice outline | 17,900 um2 | 17,898 um2 | sign-off `goals`, runs/r11 |
-| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r11 |
-| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 passed | `signoff run signoff/cluster.toml --record`, `--release`, runs/r11 |
-| clock, cluster routed | 892.8 ps at SS | setup +7.25 ps at SS; hold +4.37 ps at FF, +9.6 ps at TT, +14.1 ps at SS (every mode), on the slices' views | sign-off, runs/r11 |
-| cluster electrical | Liberty limits | 19 of 19 items; worst slew 278.2 ps at SS (r10: two pins up to 324.7 ps) | sign-off, runs/r11 |
-| cluster port skew | 44.6 ps | 21.6 ps at SS, 0 of 1,144 port registers over (r08: 75.8 ps) | sign-off, runs/r11 |
-| cluster IR drop | 2% | 0.662% VDD, 0.634% VSS (r08: 5.75% and 6.90%) | sign-off, runs/r11 |
-| cluster DRC | no marker | drc 3 of 3 (258 rules), lvs 7 of 7 | sign-off, runs/r11 |
-| cluster outline | 94,000 um2 | 91,953 um2 | sign-off `goals`, runs/r11 |
-| cluster power | | 167.6 mW at TT, bench workload | sign-off, runs/r11 |
-| cluster hold repair at the tree | a few hundred buffers | 482 at the tree, 4 at global route (r08: 6,629 and 541) | flow, runs/r11 |
-| flat timing, both levels | met in func, bist and shift at SS and FF | setup +6.8 ps (func and bist, SS), hold +3.2 ps (func and bist, FF), shift met (setup +2.22 ns, hold +9.9 ps); all four slice placements in one flat netlist (r10: hold -5.1 ps at FF) | `make flat-timing`, runs/r11 |
-| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r11 |
-| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r11 |
-| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r11 |
-| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r11 |
-| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r11 |
-| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r11 |
-| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r11 |
-| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r11 |
-| slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r11 |
-| SLVT share | 28% | slice 11.2% of 50,722 cells; cluster 11.9% of 30,710 own cells | `slice-check-final`, `cluster-check`, runs/r11 |
-| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r11 |
-| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r11 |
-| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r11 |
-| sign-off, cluster ECO (release 1.1) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; frozen against release 1.0: 0 cells added, removed, resized or moved, 0 nets rerouted, wires of M1 to M9 unchanged; setup +7.25 ps, hold +4.37 ps | `signoff run signoff/cluster_eco.toml --record`, `--release` (31 passed), runs/r12 |
-| ECO: router markers | 0 | tree rule against the reservation: 1 net, 2 via landings at 32 nm under a 64 nm rule in release 1.0; none after the ECO | `eco/cluster/reserved_spacing.py`, runs/r12 |
-| chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks: drc 3 of 3, 0 markers beyond the stock rules (220,502 stock markers, as without the wires), on release 1.0 and on the ECO; router's checker: no marker naming the wires | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router`, runs/r12 |
-| abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, 5,807 and 70,594 drawn M6 shapes covered; the blocked abstracts of release 1.0 fail on every track | `lef_tracks.py` in `make handoff-check`, runs/r12 |
-| cluster timing views | within 1 ps of the netlist | 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps; in shift every `scan_in` and `scan_out` is timed; one clock-to-output arc moved by 2 ps fails the check | `liberty_check.py` in `make handoff-check`, runs/r12 |
-| cells | slice 26,000, spine 14,000 planned | slice 43,190 after synthesis, 50,722 routed; spine 22,188 after synthesis, 30,710 routed | sign-off, checks, runs/r11 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 passed | `signoff run signoff/slice.toml --record`, runs/r15; `--release`, runs/r11 |
+| clock, slice routed | 892.8 ps at SS | setup +8.25 ps, hold +8.89 ps (every mode and corner) | sign-off, runs/r15 |
+| slice electrical | Liberty limits | 19 of 19 items; worst slew 280.4 ps at SS | sign-off, runs/r15 |
+| slice port skew | 44.6 ps | 39.1 ps at SS, 0 of 762 port registers over | sign-off, runs/r15 |
+| slice IR drop | 1.0% share of 3% | 0.902% VDD, 0.903% VSS | sign-off, runs/r15 |
+| slice outline | 17,900 um2 | 17,898 um2 | sign-off `goals`, runs/r15 |
+| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r15 |
+| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 passed | `signoff run signoff/cluster.toml --record`, runs/r15; `--release`, runs/r11 |
+| clock, cluster routed | 892.8 ps at SS | setup +7.25 ps at SS; hold +4.37 ps at FF, +9.6 ps at TT, +14.1 ps at SS (every mode), on the slices' views | sign-off, runs/r15 |
+| cluster electrical | Liberty limits | 19 of 19 items; worst slew 278.2 ps at SS (r10: two pins up to 324.7 ps) | sign-off, runs/r15 |
+| cluster port skew | 44.6 ps | 21.6 ps at SS, 0 of 1,144 port registers over (r08: 75.8 ps) | sign-off, runs/r15 |
+| cluster IR drop | 2% | 0.662% VDD, 0.634% VSS (r08: 5.75% and 6.90%) | sign-off, runs/r15 |
+| cluster DRC | no marker | drc 3 of 3 (258 rules), lvs 7 of 7 | sign-off, runs/r15 |
+| cluster outline | 94,000 um2 | 91,953 um2 | sign-off `goals`, runs/r15 |
+| cluster power | | 167.6 mW at TT, bench workload | sign-off, runs/r15 |
+| cluster hold repair at the tree | a few hundred buffers | 482 at the tree, 4 at global route (r08: 6,629 and 541) | flow, runs/r15 |
+| flat timing, both levels | met in func, bist and shift at SS and FF | setup +6.8 ps (func and bist, SS), hold +3.2 ps (func and bist, FF), shift met (setup +2.22 ns, hold +9.9 ps); all four slice placements in one flat netlist (r10: hold -5.1 ps at FF) | `make flat-timing`, runs/r15 |
+| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r15 |
+| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r15 |
+| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r15 |
+| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r15 |
+| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r15 |
+| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r15 |
+| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r15 |
+| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r15 |
+| slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r15 |
+| SLVT share | 28% | slice 11.2% of 50,722 cells; cluster 11.9% of 30,710 own cells | `slice-check-final`, `cluster-check`, runs/r15 |
+| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r15 |
+| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r15 |
+| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r15 |
+| sign-off, cluster ECO (release 1.1) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; frozen against release 1.0: 0 cells added, removed, resized or moved, 0 nets rerouted, wires of M1 to M9 unchanged; setup +7.25 ps, hold +4.37 ps | `signoff run signoff/cluster_eco.toml --record`, `--release` (31 passed), runs/r15 |
+| ECO: router markers | 0 | tree rule against the reservation: 1 net, 2 via landings at 32 nm under a 64 nm rule in release 1.0; none after the ECO | `eco/cluster/reserved_spacing.py`, runs/r12; sign-off `goals`, runs/r15 |
+| chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks: drc 3 of 3, 0 markers beyond the stock rules (220,502 stock markers, as without the wires), on release 1.0 and on the ECO; router's checker: no marker naming the wires | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router`, runs/r15 |
+| abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, 5,807 and 70,594 drawn M6 shapes covered; the blocked abstracts of release 1.0 fail on every track | `lef_tracks.py` in `make handoff-check`, runs/r15 |
+| cluster timing views | within 1 ps of the netlist | 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps; in shift every `scan_in` and `scan_out` is timed; one clock-to-output arc moved by 2 ps fails the check (`make checks-bad`) | `liberty_check.py` in `make handoff-check`, runs/r15 |
+| cells | slice 26,000, spine 14,000 planned | slice 43,190 after synthesis, 50,722 routed; spine 22,188 after synthesis, 30,710 routed | sign-off, checks, runs/r15 |
 
 The bench and mutant figures come from `signoff run` on the committed
 testbench inside the whole sign-off runs. The sign-off figures are recorded
@@ -143,12 +137,18 @@ row R2-7 of `doc/design_review.rst`.
 
 ## Release 1.1
 
-Not yet released: the uninterrupted `make signoff` at its commit has not
-ended. The attempt at def0290 (runs/r13) passed every step it reached, the
-slice's sign-off with r11's figures among them, and was cut by the end of
-its session; resumed from its stamps (runs/r14), it passed the cluster's
-stages, its sign-off (SIGNOFF PASS, 29 checks, r11's figures), the
-release-1.0 own checks and the ECO's sign-off (SIGNOFF PASS, 30 checks). Changed since release 1.0, with the release-1.0 RTL and build scripts
+Release 1.1 is commit 85b02ba. Its figures are those of runs/r15, one
+uninterrupted `make signoff` from an empty build folder at 85b02ba on a
+15-core machine, 00:14 to 05:25 UTC (5 h 11 min); the commit that adds its record
+changes only `README.md` and `runs/`, which no build or check reads. 85b02ba
+has the content of def0290, where the ECO's parts were first built and
+checked (runs/r12); an earlier attempt at def0290 (runs/r13, resumed in
+runs/r14) went with its machine before it ended. Both levels and the ECO
+end SIGNOFF PASS in that run, the ECO's `--release` run passes 31 checks,
+its `--record` runs left `runs/signoff.csv` unchanged, and `make handoff`
+wrote the views of `doc/integration.rst` from the ECO's database.
+
+Changed since release 1.0, with the release-1.0 RTL and build scripts
 left as they are:
 
 - The cluster's ECO (`eco/cluster`), a scripted stage on the released
@@ -215,18 +215,6 @@ Known open items are listed under Open.
 
 ## Open
 
-- Release 1.1 has not been through one uninterrupted `make signoff` from an
-  empty build folder; its figures come from runs on the release-1.0 build
-  (runs/r12). The attempt of runs/r13 (def0290) ran at about half r11's
-  pace and was cut by the end of its session after the slice's sign-off, in
-  the cluster's detailed route; resumed in runs/r14, it passed through the
-  ECO's sign-off (SIGNOFF PASS, 30 checks), flat timing on the ECO and the
-  hand-off before that session had to end, with the ECO's release run, the
-  chip-wire checks and the hand-off check still running. On this machine the release-1.0
-  stages alone take about seven hours, so the whole run needs a machine at
-  r11's pace (five to five and a half hours) or a session longer than ten
-  hours. The side-by-side tail of `scripts/signoff.sh` has not yet run as a
-  whole.
 - The cluster's build scripts still give the tree's root nets a rule of
   64 nm on M6, so a rebuild brings the router's two markers back until the
   cluster's tree stage sets M6's own spacing in those rules (runs/r12); the
