@@ -16,7 +16,7 @@ TEST ?= workload
 
 .PHONY: all test ci cases sim model lint \
 	slice-synth slice-place slice-gpl cluster-synth cluster-place \
-	checks scan-shift flat-timing reset-x-final checks-bad handoff handoff-check signoff clean
+	checks scan-shift flat-timing reset-x-final checks-bad handoff handoff-check hold-trace signoff clean
 
 all: test
 
@@ -50,6 +50,12 @@ model:
 # PHYSICAL FLOW
 slice-synth slice-place slice-gpl cluster-synth cluster-place:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) $@
+
+# HOLD-BUFFER TRACE
+# The slice's hold buffers by the pin each serves, the corner and mode that ask for them and where the clock
+# paths part, from the stage databases of build/flow/slice (runs/r16). Writes build/trace/slice.
+hold-trace:
+	bash scripts/trace/hold_trace.sh
 
 # OWN CHECKS ON THE FINAL LAYOUTS
 # Both read what the whole sign-off runs of the two levels left in build/signoff: each level's netlist and
