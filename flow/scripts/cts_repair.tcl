@@ -120,6 +120,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# SCAN CHAINS
+# The chains were stitched by location at placement; in release 1.1 2,147 of the 2,833 shift inputs that
+# took hold buffers here ran between flops behind different clock gates (runs/r16). Each chain now keeps its
+# flops and takes them in the order of their clock paths, as the spine's do.
+source $::env(TFE_ROOT)/flow/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
+# INPUT PORTS
+source $::env(TFE_ROOT)/flow/scripts/port_hold.tcl
+port_hold_swaps $::env(HOLD_SLACK_MARGIN)
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

@@ -54,6 +54,7 @@ export TFE_SCAN_DOMAINS = clk 0 12
 export TFE_SCAN_CHAIN_LIMIT = 800
 export TFE_SCAN_RECORD = $(WORK_HOME)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TFE_ROOT)/flow/scripts/place_no_hold.tcl
 
 # TIMING REPAIR
 # Hold is repaired to 15 ps, because the slice reads 4 to 6 ps worse in flat timing at the cluster.
