@@ -237,3 +237,13 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 5,290
      - ``r15_release_run.rst``
+   * - r16
+     - slice
+     - hold-buffer trace of release 1.1 (6,344 buffers by pin, corner, mode and clock split); tree-stage fixes judged at the tree and global route: 1,560 hold buffers at the 15 ps margin, 326 at 5 ps (not routed)
+     - +17.4 (global route, F at 5 ps)
+     -
+     - +2.8 (global route, F at 5 ps)
+     - 0
+     -
+     -
+     - ``r16_hold_trace.rst``

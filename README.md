@@ -25,8 +25,15 @@ the cluster's Liberty views. One uninterrupted `make signoff` from an empty
 build folder at 85b02ba passed every step in 5 h 11 min: SIGNOFF PASS at the
 slice (28 checks), the cluster (29) and the cluster's ECO (30; its release
 run 31), the own checks on both databases, the chip-wire checks and the
-hand-off check, with release 1.0's figures throughout. What is still open
-is listed under Open.
+hand-off check, with release 1.0's figures throughout.
+
+Main after release 1.1 carries the first work toward release 1.2 (runs/r16):
+the slice's 6,344 hold buffers traced by the pin each serves
+(`make hold-trace`), and four fixes at the slice's tree stage, judged at the
+tree and global route (1,560 hold buffers at the 15 ps margin, 326 at 5 ps)
+but not yet routed or signed off. `make signoff` at main's head therefore
+builds a slice that is not release 1.1's; 85b02ba builds release 1.1. What
+is still open is listed under Open.
 
 ## Targets
 
@@ -139,8 +146,8 @@ row R2-7 of `doc/design_review.rst`.
 
 Release 1.1 is commit 85b02ba. Its figures are those of runs/r15, one
 uninterrupted `make signoff` from an empty build folder at 85b02ba on a
-15-core machine, 00:14 to 05:25 UTC (5 h 11 min); the commit that adds its record
-changes only `README.md` and `runs/`, which no build or check reads. 85b02ba
+15-core machine, 00:14 to 05:25 UTC (5 h 11 min); the commit that adds its record,
+f9b246e, changes only `README.md` and `runs/`, which no build or check reads. 85b02ba
 has the content of def0290, where the ECO's parts were first built and
 checked (runs/r12); an earlier attempt at def0290 (runs/r13, resumed in
 runs/r14) went with its machine before it ended. Both levels and the ECO
@@ -210,6 +217,7 @@ Known open items are listed under Open.
 | `flow/` | ORFS configuration, hooks and floorplan generators |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/checks/` | the own checks: reset in four states, scan shift, flat timing |
+| `scripts/trace/` | the slice's hold-buffer trace (`make hold-trace`) |
 | `doc/` | plan, interface, design review, model check |
 | `runs/` | the run table and the records of the runs |
 
@@ -234,8 +242,18 @@ Known open items are listed under Open.
   cluster's 972 windows (every window of the spine's column among them); the
   rest of the die is covered by the abstracts' check and the router's
   checker, not by the deck.
-- The slice's tree stage inserts 5,565 hold buffers; their paths were not
-  traced.
+- Release 1.2 is under way (runs/r16). The slice's tree stage now reorders
+  the chains along the tree, hangs each SRAM clock on its own registers'
+  gate, makes the input ports' buffers delay cells for hold and no longer
+  repairs hold before the tree. These were judged at the tree and global
+  route only: the slice has not been routed, signed off or put into the
+  cluster with them, and its views are still written the release-1.1 way.
+  The hold margin stays 15 ps until the views are exact; at 15 ps the fixes
+  leave 1,560 hold buffers against the target of 600, at 5 ps 326.
+- The inputs' minimum delay is 0 at the mean clock arrival at both levels,
+  so each input register behind a gate needs some 20 ps of delay at FF; the
+  slice now takes it in its port buffers (runs/r16). The hold side of the
+  budgets has not been split between sender and receiver.
 - The bench's random draws come from one shared generator in several models,
   so a change that reorders the simulator's processes changes the stimulus
   of a seed (seen on the r09 RTL change); the checks stay valid, but two
