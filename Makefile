@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
 # SOURCES
@@ -16,7 +17,8 @@ TEST ?= workload
 
 .PHONY: all test ci cases sim model lint \
 	slice-synth slice-place slice-gpl cluster-synth cluster-place \
-	checks scan-shift flat-timing reset-x-final checks-bad handoff handoff-check hold-trace signoff clean
+	checks scan-shift flat-timing reset-x-final checks-bad handoff handoff-check hold-trace signoff clean \
+	chip-wires-router chip-wires-router-cluster chip-wires-router-slice reserved-spacing chip-wires-drc
 
 all: test
 
@@ -101,6 +103,15 @@ checks-bad:
 		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
 		--block 'u_block*=tests/cases/bad_timing/timing_block.spef' --sdc tests/cases/bad_timing/tight.sdc \
 		--mode func --work build/checks/bad_timing
+	mkdir -p build/checks
+	! $(PYTHON) scripts/checks/flat_timing.py --top bad_flat_shift --netlist tests/cases/bad_flat_shift/bad_flat_shift.v \
+		--spef tests/cases/bad_flat_shift/bad_flat_shift.spef --sdc tests/cases/bad_flat_shift/untimed.sdc \
+		--mode shift --work build/checks/bad_flat_shift > build/checks/bad_flat_shift.log 2>&1
+	cat build/checks/bad_flat_shift.log
+	grep -q 'shift SS: flops with a clock and no timed data input, 1: launch_reg' build/checks/bad_flat_shift.log
+	$(PYTHON) scripts/checks/flat_timing.py --top bad_flat_shift --netlist tests/cases/bad_flat_shift/bad_flat_shift.v \
+		--spef tests/cases/bad_flat_shift/bad_flat_shift.spef --sdc tests/cases/bad_flat_shift/timed.sdc \
+		--mode shift --work build/checks/good_flat_shift
 	! $(PYTHON) scripts/checks/handoff_sdc.py --top timing_top --netlist tests/cases/bad_timing/timing_top.v \
 		--netlist tests/cases/bad_timing/timing_block.v --spef tests/cases/bad_timing/timing_top.spef \
 		--block 'u_block?=tests/cases/bad_timing/timing_block.spef' --source tests/cases/bad_sdc/source.sdc \
@@ -130,15 +141,18 @@ checks-bad:
 	sed '/RECT  0 2.24 109.566 2.272 ;/d' build/checks/lef_tracks/tfe_slice.lef > build/checks/lef_tracks/tfe_slice_uncovered.lef
 	$(PYTHON) scripts/checks/lef_tracks.py build/checks/lef_tracks/tfe_slice_uncovered.lef \
 		--layout tests/cases/bad_lef/tfe_slice_m6.txt --expect uncovered
+	sed 's/RECT  109.086 85.392 109.566 85.416 ;/RECT  109.086 85.488 109.566 85.512 ;/' \
+		tests/cases/bad_lef/tfe_slice_release.lef > build/checks/lef_tracks/tfe_slice_moved_pin.lef
+	$(PYTHON) scripts/checks/lef_compare.py tests/cases/bad_lef/tfe_slice_release.lef tests/cases/bad_lef/tfe_slice_release.lef
+	! $(PYTHON) scripts/checks/lef_compare.py tests/cases/bad_lef/tfe_slice_release.lef build/checks/lef_tracks/tfe_slice_moved_pin.lef
 
 # HAND-OFF
-# Views of the last complete build of each level, the cluster's named by its variant: eco, the metal-only ECO
-# on the release-1.0 build (eco/cluster), since release 1.1
+# Views of the last complete build of each level, the cluster's named by its variant
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SLICE ?= build/flow/slice/results/asap7/slice/base
 HANDOFF_SLICE_VIEWS ?= build/flow/slice/views
 HANDOFF_SLICE_SCAN ?= build/flow/slice/scan_chains.txt
-CLUSTER_VARIANT ?= eco
+CLUSTER_VARIANT ?= final
 HANDOFF_CLUSTER ?= build/flow/cluster/results/asap7/cluster/$(CLUSTER_VARIANT)
 HANDOFF_CLUSTER_SCAN ?= $(HANDOFF_CLUSTER)/scan_chains.txt
 HANDOFF_JOBS ?= 4
@@ -161,6 +175,13 @@ handoff-check:
 		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_slice
 	$(PYTHON) scripts/checks/scan_shift.py $(HANDOFF_DIR)/tfe_cluster.v $(HANDOFF_DIR)/tfe_slice.v --top tfe_cluster \
 		--description $(HANDOFF_DIR)/tfe_test.json --work $(HANDOFF_WORK)/scan_cluster
+	$(PYTHON) scripts/checks/liberty_check.py --top tfe_slice --netlist $(HANDOFF_DIR)/tfe_slice.v \
+		--spef '$(HANDOFF_DIR)/tfe_slice_{corner}.spef' --sdc constraints/slice.sdc \
+		--view 'func=$(HANDOFF_DIR)/tfe_slice_{corner}.lib' \
+		--view 'shift=$(HANDOFF_DIR)/tfe_slice_shift_{corner}.lib' \
+		--group 'quad=quad_*' --group 'request=req_*' --group 'lane=lane_*' --group 'load=load_*' \
+		--group 'bist=bist_*,rst_n' --group 'scan=scan_in*,scan_out*' --untimed none \
+		--jobs $(HANDOFF_JOBS) --work $(HANDOFF_WORK)/liberty_slice
 	$(PYTHON) scripts/checks/liberty_check.py --top tfe_cluster --netlist $(HANDOFF_DIR)/tfe_cluster.v \
 		--netlist $(HANDOFF_DIR)/tfe_slice.v --spef '$(HANDOFF_DIR)/tfe_cluster_{corner}.spef' \
 		--block 'u_slice?=$(HANDOFF_DIR)/tfe_slice_{corner}.spef' --sdc constraints/cluster.sdc \
@@ -173,6 +194,50 @@ handoff-check:
 		--layout $(HANDOFF_SLICE_VIEWS)/tfe_slice.gds --expect obstructed,spacing
 	$(PYTHON) scripts/checks/lef_tracks.py $(HANDOFF_DIR)/logs/tfe_cluster_blocked.lef \
 		--layout $(HANDOFF_CLUSTER)/6_final.gds --expect obstructed,spacing
+
+# CHIP WIRES
+# A copy of the cluster's layout with a minimum-width M6 wire on every reserved track, judged by sign-off's
+# DRC and by the router's own checker; the slice's own layout is checked alone, since the cluster's check
+# leaves the slices out and every slice placement keeps its y. The tree's rules must leave the reserved
+# tracks their spacing, which neither checker applies, so the cluster's detailed route must end with no marker.
+CHIP_WIRES_WORK ?= build/checks/chip_wires
+CHIP_WIRES_CLUSTER ?= build/flow/cluster/results/asap7/cluster/$(CLUSTER_VARIANT)
+CHIP_WIRES_REPORTS ?= build/flow/cluster/reports/asap7/cluster/$(CLUSTER_VARIANT)
+CHIP_WIRES_SLICE ?= build/flow/slice/results/asap7/slice/base
+CHIP_WIRES_CORES ?= 4
+CHIP_WIRES_OPENROAD = openroad -python -no_splash -threads $(CHIP_WIRES_CORES) -exit
+
+chip-wires-router: chip-wires-router-cluster chip-wires-router-slice reserved-spacing
+
+chip-wires-router-cluster:
+	mkdir -p $(CHIP_WIRES_WORK)
+	$(CHIP_WIRES_OPENROAD) scripts/checks/chip_wires_router.py --odb $(CHIP_WIRES_CLUSTER)/6_final.odb --without tfe_slice \
+		--report $(CHIP_WIRES_WORK)/router_cluster.rpt > $(CHIP_WIRES_WORK)/router_cluster.log 2>&1
+	@grep 'router markers' $(CHIP_WIRES_WORK)/router_cluster.log
+
+chip-wires-router-slice:
+	mkdir -p $(CHIP_WIRES_WORK)
+	$(CHIP_WIRES_OPENROAD) scripts/checks/chip_wires_router.py --odb $(CHIP_WIRES_SLICE)/6_final.odb \
+		--report $(CHIP_WIRES_WORK)/router_slice.rpt > $(CHIP_WIRES_WORK)/router_slice.log 2>&1
+	@grep 'router markers' $(CHIP_WIRES_WORK)/router_slice.log
+
+reserved-spacing:
+	mkdir -p $(CHIP_WIRES_WORK)
+	$(CHIP_WIRES_OPENROAD) scripts/checks/reserved_spacing.py --odb $(CHIP_WIRES_CLUSTER)/6_final.odb \
+		> $(CHIP_WIRES_WORK)/reserved_spacing.log 2>&1 || { cat $(CHIP_WIRES_WORK)/reserved_spacing.log; exit 1; }
+	@grep 'nets whose rule' $(CHIP_WIRES_WORK)/reserved_spacing.log
+	@markers=$$(grep -c 'violation type' $(CHIP_WIRES_REPORTS)/5_route_drc.rpt); \
+		echo "router markers at the end of the cluster's detailed route: $${markers:-none read}"; test "$$markers" = 0
+
+chip-wires-drc:
+	mkdir -p $(CHIP_WIRES_WORK)
+	$(PYTHON_EXE) scripts/checks/chip_wires.py --gds $(CHIP_WIRES_CLUSTER)/6_final.gds --def $(CHIP_WIRES_CLUSTER)/6_final.def \
+		--out $(CHIP_WIRES_WORK)/chip_wires.gds --tracks $(CHIP_WIRES_WORK)/reserved_tracks.txt
+	signoff run signoff/cluster.toml --only drc -j $(CHIP_WIRES_CORES) -D layout_gds=$(CHIP_WIRES_WORK)/chip_wires.gds \
+		--out build/signoff/cluster_chip_wires > $(CHIP_WIRES_WORK)/drc.log 2>&1 || { tail -n 20 $(CHIP_WIRES_WORK)/drc.log; exit 1; }
+	@tail -n 3 $(CHIP_WIRES_WORK)/drc.log
+	@grep -q '^SIGNOFF PARTIAL' $(CHIP_WIRES_WORK)/drc.log
+
 
 # WHOLE BUILD AND SIGN-OFF
 # Both levels from synthesis to GDS with their ECO rounds, sign-off at both levels, the own checks on the

@@ -54,13 +54,10 @@ step reset-x python3 scripts/checks/reset_x.py --work build/ci/reset_x \
 
 step checks-bad make checks-bad
 
-# The ECO's sign-off configuration is the release's with the ECO's files, frozen table and targets.
-step eco-config bash -c "python3 eco/cluster/signoff_config.py --check && signoff validate signoff/cluster_eco.toml"
-
 # SUMMARY
 passed=0
 failed=0
-for name in slice-function cluster-function slice-place slice-early cluster-synth cluster-early reset-x checks-bad eco-config; do
+for name in slice-function cluster-function slice-place slice-early cluster-synth cluster-early reset-x checks-bad; do
     echo "##### $name"
     tail -30 "build/ci/$name.log" 2>/dev/null
     if [ -f "build/ci/$name.result" ] && grep -q '^passed' "build/ci/$name.result"; then

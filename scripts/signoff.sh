@@ -1,8 +1,10 @@
 #!/bin/bash
-# Rebuilds both levels from synthesis to GDS, then the cluster's ECO, signs all three off and runs the own
-# checks on the final databases and the hand-off.
+# Rebuilds both levels from synthesis to GDS, signs both off and runs the own checks on the final databases
+# and the hand-off. Each level gets one sign-off pass, with --release, which holds the figures to
+# runs/signoff.csv; after a change that moves them, scripts/signoff.sh --record runs the passes with --record
+# instead, and the file is committed before the release run.
 #
-# The whole run takes five to six hours on this machine, so it resumes: each
+# The whole run takes hours, so it resumes: each
 # step leaves a stamp, build/stamps/NAME.key, holding a key made from the step's name and command, the key
 # of the step before it, the tools' versions and the content (not the dates) of every tracked file the
 # build reads. A step whose stamp holds the same key is skipped; any other step runs again, and so does
@@ -12,6 +14,14 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
+PASS=--release
+if [ "${1:-}" = --record ]; then
+    PASS=--record
+elif [ $# -gt 0 ]; then
+    echo "usage: scripts/signoff.sh [--record]"
+    exit 2
+fi
+
 LOGS=build/logs/signoff
 STAMPS=build/stamps
 STATUS=$LOGS/status.txt
@@ -20,7 +30,8 @@ mkdir -p $LOGS $STAMPS
 
 # KEYS
 # The slice's build reads the common and slice RTL, the memory models, the shared flow scripts and its own
-# flow files and constraints; the cluster's build reads the common and spine RTL, the shared scripts and its
+# flow files, constraints and the timing views' script; the cluster's build reads the common and spine RTL,
+# the shared scripts and its
 # own files, and follows the slice's views through the key of the step before it. The flat ECO's own
 # scripts are read by its step alone, so they key that step (and, through it, the steps after it) only.
 # Sign-off and the own checks read every tracked file but the documents and the run records.
@@ -30,7 +41,7 @@ content_key() {
 TOOLS=$( (openroad -version; yosys -V; signoff --version) 2>&1 | sha256sum | cut -d' ' -f1)
 SHARED="flow/Makefile flow/scripts flow/floorplan flow/checks"
 SLICE_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/slice models $SHARED flow/slice constraints/slice.sdc \
-    designs/slice.json)" | sha256sum | cut -d' ' -f1)
+    designs/slice.json scripts/handoff/exact_liberty.tcl scripts/handoff/shift_case.tcl)" | sha256sum | cut -d' ' -f1)
 FLAT_ECO_FILES="flow/cluster/flat_eco.sh flow/cluster/flat_eco.py flow/cluster/flat_eco.tcl scripts/checks/flat_timing.py"
 CLUSTER_KEY=$(echo "$TOOLS $(content_key rtl/common rtl/spine $SHARED flow/cluster ':!flow/cluster/flat_eco.*' \
     constraints/cluster.sdc designs/cluster.json)" | sha256sum | cut -d' ' -f1)
@@ -129,88 +140,62 @@ cluster_flow() {
 }
 
 # SIGN-OFF AND OWN CHECKS
-slice_signoff() {
-    step signoff-slice $SLICE_CHECK_KEY slice-views - -- signoff run signoff/slice.toml -j 4 --record
+# The slice's sign-off and checks run beside the cluster's build; the cluster's sign-off, the own checks, the
+# chip-wire checks and the hand-off run side by side once the cluster is built. Thread counts: the cluster's
+# build 10 beside 4 for the slice's sign-off; after it, 8 for the cluster's sign-off and 4 each for the DRC
+# copy and the hand-off.
+slice_checks() {
+    step signoff-slice $SLICE_CHECK_KEY slice-views - -- signoff run signoff/slice.toml -j 4 $PASS
+    step slice-check-final $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
+    step chip-wires-router-slice $SLICE_CHECK_KEY slice-views - -- make chip-wires-router-slice CHIP_WIRES_CORES=1
+}
+
+cluster_checks() {
+    step scan-shift $CHECK_KEY signoff-cluster - -- make scan-shift
+    step reset-x $CHECK_KEY signoff-cluster - -- make reset-x-final
+    step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
+}
+
+# The floorplan checks are named after their make targets: a step's name is its stamp's name, and the build
+# steps slice-floorplan and cluster-floorplan have stamps of their own.
+wire_checks() {
+    step cluster-check $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
+    step reserved-spacing $CHECK_KEY cluster-gds - -- make reserved-spacing CHIP_WIRES_CORES=1
+    step chip-wires-router-cluster $CHECK_KEY cluster-gds - -- make chip-wires-router-cluster CHIP_WIRES_CORES=1
+    step chip-wires-drc $CHECK_KEY cluster-gds - -- make chip-wires-drc CHIP_WIRES_CORES=4
+}
+
+# HAND-OFF
+# The views of both levels, and the check of their constraints, abstracts, timing views and test
+# description against the final netlists and layouts.
+handoff_steps() {
+    step handoff $CHECK_KEY cluster-gds - -- make handoff
+    step handoff-check $CHECK_KEY handoff - -- make handoff-check
 }
 
 slice_flow || { echo "slice build failed"; }
 if grep -q "slice-views PASS" $STATUS; then
     cluster_flow &
     cluster_pid=$!
-    slice_signoff &
-    slice_signoff_pid=$!
-    wait $cluster_pid $slice_signoff_pid
+    slice_checks &
+    slice_checks_pid=$!
+    wait $cluster_pid $slice_checks_pid
 fi
 
-# CLUSTER ECO
-# The cluster's ECO (eco/cluster) starts from the released cluster's final database and runs beside the
-# release's sign-off; its own sign-off, checks and the hand-off follow.
-ECO_KEY=$(echo "$TOOLS $(content_key eco)" | sha256sum | cut -d' ' -f1)
-ECO="make -f eco/cluster/Makefile NUM_CORES=10"
-
-eco_flow() {
-    step cluster-eco-rule $ECO_KEY cluster-gds - -- $ECO rule || return 1
-    step cluster-eco-final $ECO_KEY cluster-eco-rule - -- $ECO final
-}
-
-release_checks() {
-    step scan-shift $CHECK_KEY signoff-cluster - -- make scan-shift
-    step reset-x $CHECK_KEY signoff-cluster - -- make reset-x-final
-    step flat-timing $CHECK_KEY signoff-cluster - -- make flat-timing
-    # The floorplan checks are named after their make targets: a step's name is its stamp's name, and the
-    # build steps slice-floorplan and cluster-floorplan have stamps of their own.
-    step slice-check-final $SLICE_CHECK_KEY slice-views - -- make -f flow/Makefile slice-check-final
-    step cluster-check $CHECK_KEY cluster-gds - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=final
-}
-
-# The ECO keeps the netlist and every wire (sign-off's frozen check), so scan shift and reset need no second
-# run. Flat timing runs again on the parasitics that the ECO's sign-off extracted.
-eco_checks() {
-    step flat-timing-eco $CHECK_KEY signoff-cluster-eco - -- \
-        make flat-timing CLUSTER_SIGNOFF=build/signoff/cluster_eco FLAT_WORK=build/checks/flat_timing_eco
-    step cluster-check-eco $CHECK_KEY cluster-eco-final - -- make -f flow/Makefile cluster-check CLUSTER_VARIANT=eco
-    # The router's checker runs mostly on one thread, so its three layouts run side by side.
-    step chip-wires-router $CHECK_KEY cluster-eco-final - -- make -f eco/cluster/Makefile NUM_CORES=4 -j3 chip-wires-router
-    step chip-wires-drc $CHECK_KEY cluster-eco-final - -- make -f eco/cluster/Makefile NUM_CORES=5 -j2 chip-wires-drc
-}
-
-# HAND-OFF
-# The views of the slice and of the ECO's cluster, and the check of their constraints, abstracts, timing
-# views and test description against the final netlists and layouts.
-handoff_steps() {
-    step handoff $CHECK_KEY cluster-eco-final - -- make handoff
-    step handoff-check $CHECK_KEY handoff - -- make handoff-check
-}
-
 if grep -q "cluster-gds PASS" $STATUS; then
-    eco_flow &
-    eco_pid=$!
-    step signoff-cluster $CHECK_KEY cluster-gds - -- signoff run signoff/cluster.toml -j 12 --record
-    wait $eco_pid
-    release_checks &
-    release_pid=$!
-    if grep -q "cluster-eco-final PASS" $STATUS; then
-        step eco-config $CHECK_KEY cluster-eco-final - -- $ECO config-check
-        step signoff-cluster-eco $CHECK_KEY cluster-eco-final - -- signoff run signoff/cluster_eco.toml -j 12 --record
-    fi
-    if grep -q "signoff-cluster-eco PASS" $STATUS; then
-        step release-cluster-eco $CHECK_KEY signoff-cluster-eco - -- \
-            signoff run signoff/cluster_eco.toml --release -j 6 --out build/release/cluster_eco &
-        eco_release_pid=$!
-        eco_checks &
-        eco_checks_pid=$!
-        handoff_steps
-        wait $eco_release_pid $eco_checks_pid
-    fi
-    wait $release_pid
+    wire_checks &
+    wire_pid=$!
+    handoff_steps &
+    handoff_pid=$!
+    step signoff-cluster $CHECK_KEY cluster-gds - -- signoff run signoff/cluster.toml -j 8 $PASS
+    cluster_checks
+    wait $wire_pid $handoff_pid
 fi
 
 # A step that was not reached is listed as NOTRUN, which the summary counts as a failure.
-for name in signoff-slice signoff-cluster cluster-eco-rule cluster-eco-final eco-config signoff-cluster-eco \
-    release-cluster-eco scan-shift reset-x flat-timing slice-check-final cluster-check flat-timing-eco cluster-check-eco \
-    chip-wires-router chip-wires-drc handoff handoff-check; do
+for name in signoff-slice slice-check-final chip-wires-router-slice signoff-cluster scan-shift reset-x flat-timing \
+    cluster-check reserved-spacing chip-wires-router-cluster chip-wires-drc handoff handoff-check; do
     grep -q "^$name " $STATUS || echo "$name NOTRUN" >> $STATUS
 done
 
-python3 scripts/signoff_summary.py --status $STATUS build/signoff/slice/report.json build/signoff/cluster/report.json \
-    build/signoff/cluster_eco/report.json
+python3 scripts/signoff_summary.py --status $STATUS build/signoff/slice/report.json build/signoff/cluster/report.json

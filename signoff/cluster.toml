@@ -1,10 +1,15 @@
 include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
+# A chip-wire copy of the layout is judged by this configuration with -D layout_gds=... (make chip-wires-drc).
+[vars]
+layout_odb = "build/flow/cluster/results/asap7/cluster/final/6_final.odb"
+layout_gds = "build/flow/cluster/results/asap7/cluster/final/6_final.gds"
+
 [files]
 synth = "build/flow/cluster/results/asap7/cluster/final/1_2_yosys.v"
-odb = "build/flow/cluster/results/asap7/cluster/final/6_final.odb"
-gds = "build/flow/cluster/results/asap7/cluster/final/6_final.gds"
+odb = "$layout_odb"
+gds = "$layout_gds"
 
 # MODES
 [[mode]]
@@ -28,12 +33,13 @@ model = ["models/sram/sram_fault_pkg.sv", "models/sram/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/sram/sram_fault_pkg.sv", "models/sram/fakeram7_64x256.sv"]
 
-# The slice as hardened by flow/slice (make -C flow slice-views).
+# The slice as hardened by flow/slice (make -C flow slice-views). Sign-off reads one view a corner: the late
+# one at SS and TT, and at FF, where hold binds, the early one (tfe_slice_fast_min.lib).
 [[macro]]
 name = "tfe_slice"
 lef = "build/flow/slice/views/tfe_slice.lef"
 gds = "build/flow/slice/views/tfe_slice.gds"
-lib = { slow = "build/flow/slice/views/tfe_slice_slow.lib", typical = "build/flow/slice/views/tfe_slice_typical.lib", fast = "build/flow/slice/views/tfe_slice_fast.lib" }
+lib = { slow = "build/flow/slice/views/tfe_slice_slow.lib", typical = "build/flow/slice/views/tfe_slice_typical.lib", fast = "build/flow/slice/views/tfe_slice_fast_min.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,3 +1,16 @@
+# TREE RULES ON M6
+# The tree's root nets get twice the spacing on every layer. Every free M6 track lies one pitch from a
+# reserved one, so no on-grid M6 wire of theirs can keep that (the two router markers of runs/r12): on M6 the
+# rules ask the layer's own spacing, and keep their width.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    set layer_rule [$rule getLayerRule $m6]
+    if {$layer_rule ne "NULL"} {
+        puts "[$rule getName]: M6 spacing [$layer_rule getSpacing] to [$m6 getSpacing] nm"
+        $layer_rule setSpacing [$m6 getSpacing]
+    }
+}
+
 # SPINE LEAVES AND SLICE BRANCHES
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

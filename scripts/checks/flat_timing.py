@@ -20,6 +20,10 @@ def fail(top, message):
     sys.exit(1)
 
 
+def named(count, names):
+    return f"{count}: " + " ".join(names) + (" ..." if count > len(names) else "")
+
+
 def libraries(corner):
     libs = KIT / "lib" / "NLDM"
     found = [libs / f"asap7sc7p5t_{name.format(vt=vt, corner=corner)}"
@@ -96,7 +100,8 @@ def main():
     problems = []
     notes = set()
     worst = {}
-    print(f"  {'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ns)")
+    print(f"  {'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}"
+          f" {'timed flops':>16} {'untimed':>8} {'unclocked':>9}  (slack in ns)")
     for session in sessions:
         label = f"{session['mode']} {session['corner']}"
         log = (session["folder"] / "sta.log").read_text()
@@ -106,6 +111,16 @@ def main():
         untimed = re.findall(r"^FLAT (setup|hold) none$", log, re.M)
         annotation = re.search(r"^FLAT annotation (\d+) (\d+) (\d+)$", log, re.M)
         wanted = ["setup", "hold"] if session["corner"] == "SS" else ["hold"]
+        held = re.search(r"^FLAT shift scan enables held (\d+)$", log, re.M)
+        released = re.search(r"^FLAT bist run registers set free (\d+)$", log, re.M)
+        coverage = {kind: [int(figure) for figure in figures] for kind, *figures in
+                    re.findall(r"^FLAT timed (flops|macros) (\d+) of (\d+) pins (\d+) of (\d+)$", log, re.M)}
+        listed = {}
+        for group, kind, count, names in re.findall(
+                r"^FLAT (untimed clocked|constant data|unclocked) (flops|macros) (\d+) ?(.*)$", log, re.M):
+            listed.setdefault(group, {})[kind] = (int(count), names.split())
+        untimed_registers = listed.get("untimed clocked", {})
+        unclocked_registers = listed.get("unclocked", {})
 
         if error:
             problems.append(f"{label}: {error.group(1)}")
@@ -122,6 +137,34 @@ def main():
             for check in wanted:
                 if check not in results and check not in untimed:
                     problems.append(f"{label}: no {check} result")
+
+            # A register with a clock and no timed data input is a hole in the sign-off, and so is one that no
+            # clock reaches, since every register runs on its clock in each sign-off mode.
+            if session["mode"] == "shift" and not held:
+                problems.append(f"{label}: no count of the scan enables held in shift")
+            elif held:
+                notes.add(f"shift: scan_en held at {held.group(1)} scan flops' SE pins, not at the port")
+            if session["mode"] == "bist" and not (released and int(released.group(1))):
+                problems.append(f"{label}: no bist_run register set free in bist")
+            elif released:
+                notes.add(f"bist: {released.group(1)} bist_run registers set free, so the BIST gates pass the clock "
+                          f"and both sides of each collar's mux are timed")
+            for kind in ("flops", "macros"):
+                if kind not in coverage or any(kind not in listed.get(group, {}) for group in
+                                               ("untimed clocked", "constant data", "unclocked")):
+                    problems.append(f"{label}: no coverage count of the {kind}")
+                    continue
+                count, names = listed["constant data"][kind]
+                if count:
+                    notes.add(f"{session['mode']}: {kind} with constant data inputs only, {named(count, names)}")
+                count, names = untimed_registers[kind]
+                if count:
+                    problems.append(f"{label}: {kind} with a clock and no timed data input, {named(count, names)}")
+                count, names = unclocked_registers[kind]
+                if count:
+                    problems.append(f"{label}: {kind} that no clock reaches, {named(count, names)}")
+            if "flops" in coverage and coverage["flops"][1] == 0:
+                problems.append(f"{label}: no flops found")
         cells = []
         for check in ("setup", "hold"):
             wns, tns = results.get(check, (None, None))
@@ -132,6 +175,12 @@ def main():
                     problems.append(f"{label}: {check} WNS {wns:.4f} ns, TNS {tns:.4f} ns")
                 if check not in worst or wns < worst[check][0]:
                     worst[check] = (wns, label)
+        if "flops" in coverage:
+            cells.append(f"{coverage['flops'][0]:>6} of {coverage['flops'][1]:<6}")
+        else:
+            cells.append(f"{'-':>16}")
+        for counts, width in ((untimed_registers, 8), (unclocked_registers, 9)):
+            cells.append(f"{counts['flops'][0]:>{width}}" if "flops" in counts else f"{'-':>{width}}")
         print(f"  {session['mode']:<6} {session['corner']:<6} {' '.join(cells)}")
 
     for note in sorted(notes):

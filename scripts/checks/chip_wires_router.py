@@ -22,7 +22,7 @@ NET = "CHIP_M6_TRACKS"
 
 
 def stop(message):
-    print(f"[ERROR ECO] {message}")
+    print(f"[ERROR CHIP WIRES] {message}")
     sys.exit(1)
 
 
@@ -40,7 +40,7 @@ obstructions = [obstruction for obstruction in block.getObstructions()
                 if obstruction.getBBox().getTechLayer() == m6]
 for obstruction in obstructions:
     odb.dbObstruction_destroy(obstruction)
-print(f"[INFO ECO] M6 obstructions removed: {len(obstructions)}")
+print(f"[INFO CHIP WIRES] M6 obstructions removed: {len(obstructions)}")
 
 left_out = []
 if args.without:
@@ -51,7 +51,7 @@ if args.without:
             odb.dbInst_destroy(instance)
     if not left_out:
         stop(f"no instance of {args.without}")
-    print(f"[INFO ECO] instances of {args.without} left out: {len(left_out)}")
+    print(f"[INFO CHIP WIRES] instances of {args.without} left out: {len(left_out)}")
 
 die = block.getDieArea()
 half_width = m6.getWidth() // 2
@@ -61,7 +61,7 @@ if not tracks:
 net = odb.dbNet_create(block, NET)
 net.setSpecial()
 net.setSigType("SIGNAL")
-print(f"[INFO ECO] reserved tracks: {len(tracks)}, y {tracks[0] / units:.3f} to {tracks[-1] / units:.3f} um")
+print(f"[INFO CHIP WIRES] reserved tracks: {len(tracks)}, y {tracks[0] / units:.3f} to {tracks[-1] / units:.3f} um")
 
 # ROUTER CHECK
 # The checker runs tile by tile: over a whole block, with wires across it, it takes tens of GB. In each tile
@@ -118,15 +118,15 @@ with open(args.report, "w") as listing:
 
 # A marker against a drawn chip wire names its net; one against an obstruction names the obstruction.
 touching = [marker for marker in markers if (NET if args.draw == "wire" else "obstruction") in marker[1]]
-print(f"[INFO ECO] router markers in {tiles} tiles of {args.tile:g} um: {len(markers)}, "
+print(f"[INFO CHIP WIRES] router markers in {tiles} tiles of {args.tile:g} um: {len(markers)}, "
       f"of which {len(touching)} name the chip wires")
 for kind, sources, low, high, layer in touching[:20]:
-    print(f"[INFO ECO]   {kind} on {layer} at ({low}) - ({high}): {sources}")
+    print(f"[INFO CHIP WIRES]   {kind} on {layer} at ({low}) - ({high}): {sources}")
 if args.expect is not None:
     if len(touching) != args.expect:
         stop(f"{len(touching)} markers name the chip wires, {args.expect} expected")
-    print(f"[INFO ECO] chip wires: {len(touching)} router markers, as expected")
+    print(f"[INFO CHIP WIRES] chip wires: {len(touching)} router markers, as expected")
 elif touching:
     stop(f"{len(touching)} markers between the chip wires and the layout")
 else:
-    print("[INFO ECO] chip wires: no router marker")
+    print("[INFO CHIP WIRES] chip wires: no router marker")

@@ -4,13 +4,12 @@ import sys
 import odb
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--start", required=True)
-parser.add_argument("--out", help="the database with the rules mended; without it the start is only checked")
+parser.add_argument("--odb", required=True)
 args = parser.parse_args()
 
 
 def stop(message):
-    print(f"[ERROR ECO] {message}")
+    print(f"[ERROR RESERVED SPACING] {message}")
     sys.exit(1)
 
 
@@ -38,7 +37,7 @@ def m6_boxes(wire, m6):
 
 
 database = odb.dbDatabase.create()
-odb.read_db(database, args.start)
+odb.read_db(database, args.odb)
 block = database.getChip().getBlock()
 tech = database.getTech()
 m6 = tech.findLayer("M6")
@@ -49,7 +48,7 @@ spacing = m6.getSpacing()
 bands = sorted((box.yMin(), box.yMax()) for box in (obstruction.getBBox() for obstruction in block.getObstructions())
                if box.getTechLayer() == m6)
 if not bands:
-    stop("the start database has no M6 obstruction, so no reserved track to measure against")
+    stop("the database has no M6 obstruction, so no reserved track to measure against")
 
 
 def gap_to_band(box):
@@ -75,27 +74,11 @@ for net in block.getNets():
                     if gap is not None and gap < layer_rule.getSpacing()})
     if close:
         faulty[net.getName()] = (net, rule, close)
-print(f"[INFO ECO] nets whose rule asks more M6 spacing than a reserved track leaves: {len(faulty)}")
+print(f"[INFO RESERVED SPACING] nets whose rule asks more M6 spacing than a reserved track leaves: {len(faulty)}")
 units = block.getDbUnitsPerMicron()
 for name, (net, rule, close) in sorted(faulty.items()):
     for box, gap in close:
-        print(f"[INFO ECO]   {name} ({rule.getName()}, {rule.getLayerRule(m6).getSpacing()} nm on M6): M6 at "
+        print(f"[INFO RESERVED SPACING]   {name} ({rule.getName()}, {rule.getLayerRule(m6).getSpacing()} nm on M6): M6 at "
               f"x {box[0] / units:.3f} to {box[2] / units:.3f}, y {box[1] / units:.3f} to "
               f"{box[3] / units:.3f} um stands {gap} nm from a reserved track")
-if not args.out:
-    sys.exit(1 if faulty else 0)
-if not faulty:
-    stop("no such net; the start database does not hold the fault this stage mends")
-
-# RULE
-# The rule of each such net asks for M6's own spacing on M6 from now on, and keeps every other layer. It is
-# changed in place, since the net's wires name it segment by segment; a tree net that shares it and has no M6
-# shape is not affected. No wire moves.
-for rule in sorted({rule for net, rule, close in faulty.values()}, key=lambda rule: rule.getName()):
-    users = sorted(net.getName() for net in block.getNets() if net.getNonDefaultRule() == rule)
-    layer_rule = rule.getLayerRule(m6)
-    asked = layer_rule.getSpacing()
-    layer_rule.setSpacing(spacing)
-    print(f"[INFO ECO] {rule.getName()}: M6 spacing {asked} nm to {layer_rule.getSpacing()} nm, width "
-          f"{layer_rule.getWidth()} nm kept; nets with this rule: {', '.join(users)}")
-odb.write_db(database, args.out)
+sys.exit(1 if faulty else 0)
