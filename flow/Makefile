@@ -88,11 +88,20 @@ slice-grt:
 slice-route:
 	$(SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO round on the routed database: threshold swaps on extracted wires, then fill.
-# The database before the round is kept beside it.
+# ECO round on the routed database: threshold swaps on extracted wires, for setup and then for hold, then
+# fill. The database before the round is kept beside it. Setup keeps 8 ps for the second extraction; a hold
+# path that the routing took under 1 ps gets slower thresholds on its drivers.
+SLICE_ECO_SETUP_MARGIN = 8
+SLICE_ECO_HOLD_MARGIN = 1
 slice-eco:
 	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_before_eco.odb
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	HOLD_SWAP_NETLIST=$(SLICE_RESULTS)/5_4_eco.v HOLD_SWAP_TOP=tfe_slice HOLD_SWAP_SPEF=$(SLICE_RESULTS)/5_4_eco.spef \
+		HOLD_SWAP_LIST=$(SLICE_RESULTS)/5_4_eco_swaps.txt HOLD_SWAP_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+		HOLD_SWAP_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) TFE_SDC=$(ROOT)/constraints/slice.sdc \
+		sta -no_init -no_splash -exit $(FLOW_DIR)/scripts/route_hold_swap.tcl > $(SLICE_BUILD)/logs/asap7/slice/base/5_4_hold_swap.log 2>&1 \
+		|| { tail -n 20 $(SLICE_BUILD)/logs/asap7/slice/base/5_4_hold_swap.log; exit 1; }
+	grep '^HOLD_SWAP' $(SLICE_BUILD)/logs/asap7/slice/base/5_4_hold_swap.log
 	openroad -python -no_splash -exit $(FLOW_DIR)/scripts/route_eco_swap.py --odb $(SLICE_RESULTS)/5_2_route_before_eco.odb \
 		--swaps $(SLICE_RESULTS)/5_4_eco_swaps.txt --out $(SLICE_RESULTS)/5_2_route.odb
 	$(SLICE) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -117,22 +126,48 @@ slice-final:
 slice-gds:
 	$(SLICE) do-gds
 
-# Hand-off views of the routed slice, each corner in its own session.
+# Hand-off views of the routed slice: SPEF and LEF, then the timing views, one corner and mode a session.
 SLICE_VIEWS = $(SLICE_BUILD)/views
 
-# Each corner comes with the clock transition at the slices' clk pins in the routed r08 cluster, in ps.
+# Each corner comes with the clock transition at the slices' clk pins in the routed r08 cluster, in ps, for
+# the views written before the slice is routed (slice-grt-views, slice-abstract).
 SLICE_VIEW_CORNERS = slow:96.4 typical:92.0 fast:88.0
+
+# The timing views are exact at the constraints' boundary (input driver, output load), as the cluster's are.
+# Each gives a late view and an early one for read_liberty -min: func, which serves BIST too, and shift.
+EXACT_LIBERTY = $(ROOT)/scripts/handoff/exact_liberty.tcl
+SLICE_VIEW_MODES = func: shift:shift_
 
 slice-views:
 	mkdir -p $(SLICE_VIEWS)
-	for pair in $(SLICE_VIEW_CORNERS); do \
-		corner=$${pair%%:*}; \
-		TFE_CORNER=$$corner TFE_CLOCK_TRANSITION=$${pair#*:} TFE_VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb \
-			TFE_VIEWS_DIR=$(SLICE_VIEWS) TFE_SDC=$(ROOT)/constraints/slice.sdc \
+	for corner in slow typical fast; do \
+		TFE_CORNER=$$corner TFE_VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb TFE_VIEWS_DIR=$(SLICE_VIEWS) \
 			$(OPENROAD) -log $(SLICE_VIEWS)/$$corner.log $(FLOW_DIR)/scripts/route_views.tcl || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/tfe_slice.v
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tfe_slice.gds
+	rm -f $(SLICE_VIEWS)/tfe_slice_*.lib
+	pids=; \
+	for pair in $(SLICE_VIEW_MODES); do \
+		mode=$${pair%%:*}; prefix=$${pair#*:}; \
+		for corner in slow typical fast; do \
+			view=$(SLICE_VIEWS)/tfe_slice_$${prefix}$$corner; \
+			HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_TOP=tfe_slice HANDOFF_NETLISTS=$(SLICE_VIEWS)/tfe_slice.v \
+				HANDOFF_SPEF=$(SLICE_VIEWS)/tfe_slice_$$corner.spef HANDOFF_BLOCKS= HANDOFF_SOURCE_SDC=$(ROOT)/constraints/slice.sdc \
+				HANDOFF_OUT=$$view.lib HANDOFF_MIN_OUT=$${view}_min.lib \
+				sta -no_init -no_splash -exit $(EXACT_LIBERTY) > $(SLICE_VIEWS)/liberty_$${prefix}$$corner.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	for pair in $(SLICE_VIEW_MODES); do \
+		for corner in slow typical fast; do \
+			view=$(SLICE_VIEWS)/tfe_slice_$${pair#*:}$$corner; \
+			for file in $$view.lib $${view}_min.lib; do \
+				grep -q '^ *cell ("tfe_slice")' $$file || { echo "slice-views: no cell tfe_slice in $$file"; exit 1; }; \
+			done; \
+		done; \
+	done
 
 # Timing views on the global-route wires (5_1_grt), so that the cluster's clock tree can start while the slice
 # is detailed-routed; each corner in its own session.
@@ -225,8 +260,11 @@ cluster-grt:
 cluster-route:
 	$(CLUSTER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO round on the routed database: threshold swaps on extracted wires, then fill.
-# The database before the round is kept beside it.
+# ECO round on the routed database: threshold swaps on extracted wires, for setup and then for hold, then
+# fill. The database before the round is kept beside it. Setup keeps 8 ps for the second extraction; a hold
+# path that the routing took under 1 ps gets slower thresholds on its drivers.
+SLICE_ECO_SETUP_MARGIN = 8
+SLICE_ECO_HOLD_MARGIN = 1
 cluster-eco:
 	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb
 	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -41,8 +41,11 @@ export LAYER_PARASITICS_FILE = $(TFE_ROOT)/flow/scripts/stage_setup.tcl
 # CORNERS
 export CORNER = WC
 export CORNERS = slow fast
+# A slice view holds one clock-to-output table an arc, from the late analysis or, in its _min companion, the
+# early one, which runs 7 to 17 ps shorter. The fast corner, where hold binds, reads the early view.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tfe_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tfe_slice_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(firstword $(wildcard $(SLICE_VIEWS)/tfe_slice_fast_min.lib) \
+	$(SLICE_VIEWS)/tfe_slice_fast.lib)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS

@@ -10,9 +10,14 @@ foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Hardened blocks read as their abstract, one view a corner (tfe_slice_slow.lib, tfe_slice_fast.lib)
+# Hardened blocks read as their views, one a corner: the late view, and at the fast corner, where hold binds,
+# the early one (tfe_slice_fast_min.lib) where the folder has it
 if {[info exists ::env(TFE_BLOCK_LIB_DIR)]} {
-    foreach library [lsort [glob $::env(TFE_BLOCK_LIB_DIR)/*_$::env(TFE_CORNER).lib]] {
+    set block_corner $::env(TFE_CORNER)
+    if {$block_corner eq "fast" && [llength [glob -nocomplain $::env(TFE_BLOCK_LIB_DIR)/*_fast_min.lib]]} {
+        set block_corner fast_min
+    }
+    foreach library [lsort [glob $::env(TFE_BLOCK_LIB_DIR)/tfe_slice_$block_corner.lib]] {
         read_liberty $library
     }
 }

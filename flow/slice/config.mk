@@ -57,9 +57,10 @@ export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TFE_ROOT)/flow/scripts/place_no_hold.tcl
 
 # TIMING REPAIR
-# Hold is repaired to 15 ps, because the slice reads 4 to 6 ps worse in flat timing at the cluster.
+# The slice's views are exact at its edges, so hold needs no margin for the cluster. The 5 ps cover the
+# step from global-route wires to extracted ones (runs/r17).
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 # Design repair keeps slew 20% under the limit: in the r05 slice, three long nets read under 300 ps on
 # global-route wires and 300 to 351 ps once routed (limit 320).

@@ -15,9 +15,9 @@ KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 GROUPS = {"quad_": ["quad_*"], "l1_": ["l1_*"], "filt_": ["filt_*"], "apb_": ["apb_*"],
           "scan": ["scan_in*", "scan_out*"]}
 
-# The tester drives scan_in and samples scan_out only in shift, so the constraints time neither for setup in
-# the functional modes.
-UNTIMED = {"func": {"scan": {"setup", "max"}}, "bist": {"scan": {"setup", "max"}}}
+# The tester drives the cluster's scan_in and samples its scan_out only in shift, so its constraints time
+# neither for setup in the functional modes.
+UNTIMED = ["func:scan:setup", "func:scan:max", "bist:scan:setup", "bist:scan:max"]
 
 FIGURES = {"input": ["setup", "hold"], "output": ["max", "min"]}
 NAMES = {"setup": "setup", "hold": "hold", "max": "clock-to-output max", "min": "clock-to-output min"}
@@ -165,6 +165,8 @@ def main():
     parser.add_argument("--corner", action="append", default=[], help="default: slow typical fast")
     parser.add_argument("--group", action="append", default=[],
                         help="NAME=PATTERN[,PATTERN], default: the cluster's port groups")
+    parser.add_argument("--untimed", action="append", default=[],
+                        help="MODE:GROUP:FIGURE that the constraints leave untimed, or none; default: the cluster's")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=3600.0, help="s for each session")
@@ -178,6 +180,14 @@ def main():
     groups = {name: patterns.split(",") for name, patterns in (entry.split("=", 1) for entry in args.group)} \
         if args.group else GROUPS
     blocks = [entry.split("=", 1) for entry in args.block]
+    untimed_figures = {}
+    for entry in [] if args.untimed == ["none"] else args.untimed or UNTIMED:
+        mode, group, figure = entry.split(":")
+        if not args.untimed and group not in groups:
+            continue
+        if group not in groups or figure not in NAMES:
+            fail(f"--untimed {entry}: unknown group or figure")
+        untimed_figures.setdefault(mode, {}).setdefault(group, set()).add(figure)
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -270,7 +280,7 @@ def main():
                         problems.append(f"{label}: no {direction} port in group {group}")
                         continue
                     for figure in FIGURES[direction]:
-                        untimed = figure in UNTIMED.get(mode, {}).get(group, set())
+                        untimed = figure in untimed_figures.get(mode, {}).get(group, set())
                         pairs = []
                         timed = set()
                         for port in ports:

@@ -143,7 +143,7 @@ proc rewrite {text library cell side shift} {
 }
 
 # WRAPPER
-# The draft cell is placed alone in a module with the cluster's ports, and the same constraints drive and
+# The draft cell is placed alone in a module with the block's ports, and the same constraints drive and
 # load it as the chip will. The delays that they add at its pins are measured there.
 regexp {cell \(\s*"?(\w+)"?\s*\)} $draft_text -> draft_cell
 set types {}
@@ -183,6 +183,12 @@ close $channel
 read_liberty -min $draft_min
 read_verilog $wrapper
 link_design ${top}_wrapper
+
+# The input-delay guard of the sign-off SDC helper keeps the ports that had a reference pin by their pin
+# handles, which belong to the netlist just unlinked; a new port can reuse one, and was refused in shift.
+if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+}
 read_constraints {set_timing_derate set_input_delay set_output_delay}
 if {$::env(HANDOFF_MODE) eq "shift"} {
     hold_scan_flops_in_shift

@@ -261,7 +261,9 @@ def main():
               "tfe_cluster.gds": args.cluster_results / "6_final.gds",
               "tfe_cluster.v": args.cluster_results / "6_final.v"}
     for corner in CORNERS:
-        copies[f"tfe_slice_{corner}.lib"] = args.slice_views / f"tfe_slice_{corner}.lib"
+        for view in (f"tfe_slice_{corner}", f"tfe_slice_shift_{corner}"):
+            copies[f"{view}.lib"] = args.slice_views / f"{view}.lib"
+            copies[f"{view}_min.lib"] = args.slice_views / f"{view}_min.lib"
         copies[f"tfe_slice_{corner}.spef"] = args.slice_views / f"tfe_slice_{corner}.spef"
     slice_odb = args.slice_results / "6_final.odb"
     cluster_odb = args.cluster_results / "6_final.odb"
@@ -379,7 +381,7 @@ def main():
                 "out": [work / f"{name}.lib", work / f"{name}_min.lib"],
                 "inputs": [args.cluster_results / "6_final.v", args.slice_results / "6_final.v", cluster_odb,
                            args.slice_views / f"tfe_slice_{corner}.spef", ROOT / "constraints/cluster.sdc"],
-                "command": ["sta", "-no_init", "-no_splash", "-exit", str(HERE / "cluster_liberty.tcl")],
+                "command": ["sta", "-no_init", "-no_splash", "-exit", str(HERE / "exact_liberty.tcl")],
                 "environment": {"HANDOFF_CORNER": corner, "HANDOFF_MODE": mode, "HANDOFF_TOP": "tfe_cluster",
                                 "HANDOFF_NETLISTS": f"{work / 'tfe_cluster.v'} {work / 'tfe_slice.v'}",
                                 "HANDOFF_SPEF": str(work / f"tfe_cluster_{corner}.spef"),
