@@ -90,9 +90,9 @@ slice-route:
 
 # ECO round on the routed database: threshold swaps on extracted wires, for setup and then for hold, then
 # fill. The database before the round is kept beside it. Setup keeps 8 ps for the second extraction; a hold
-# path that the routing took under 1 ps gets slower thresholds on its drivers.
+# path that the routing took under 2 ps gets slower thresholds on its drivers, or a faster clock buffer.
 SLICE_ECO_SETUP_MARGIN = 8
-SLICE_ECO_HOLD_MARGIN = 1
+SLICE_ECO_HOLD_MARGIN = 2
 slice-eco:
 	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_before_eco.odb
 	$(SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -260,11 +260,8 @@ cluster-grt:
 cluster-route:
 	$(CLUSTER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO round on the routed database: threshold swaps on extracted wires, for setup and then for hold, then
-# fill. The database before the round is kept beside it. Setup keeps 8 ps for the second extraction; a hold
-# path that the routing took under 1 ps gets slower thresholds on its drivers.
-SLICE_ECO_SETUP_MARGIN = 8
-SLICE_ECO_HOLD_MARGIN = 1
+# ECO round on the routed database: threshold swaps on extracted wires, then fill.
+# The database before the round is kept beside it.
 cluster-eco:
 	cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_before_eco.odb
 	$(CLUSTER) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
