@@ -96,9 +96,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, from
-the slice's ``base`` build and the cluster build named by ``CLUSTER_VARIANT``:
-``eco`` by default since release 1.1, the cluster's ECO on the release-1.0
-database (``eco/cluster``, runs/r12), or ``final``, the release-1.0 build. The slice's LEF, GDS, Liberty
+the slice's ``base`` build and the cluster build named by ``CLUSTER_VARIANT``
+(``final`` by default, the build of ``make signoff``). The slice's LEF, GDS, Liberty
 and SPEF are the files that ``make -C flow slice-views`` wrote from the
 slice's final database, and the target stops if they are older than that
 database. It also stops if a level's scan record is newer than its final
@@ -109,10 +108,10 @@ databases. A kept copy of a record can be given instead
 ``build/handoff`` is committed, and
 ``manifest.json`` there names the source of every file.
 
-The run column gives the build that the views were last written from:
-r11, the ``make signoff`` run of release 1.0, or r12, the ECO's runs on that
-build. Release 1.1's hand-off comes from its own ``make signoff`` run, which
-has not been run yet.
+The run column gives the build that the views were last written from.
+Release 1.1's views came from runs/r15, the cluster's from its ECO database.
+From release 1.2 on both levels are rebuilt, and the views come from the
+rebuilt cluster (runs/r17, the record run of release 1.2's content).
 
 .. list-table::
    :header-rows: 1
@@ -124,56 +123,57 @@ has not been run yet.
    * - slice abstract, reserved M6 tracks open
      - ``tfe_slice.lef``
      - ``make -C flow slice-views``, then ``make handoff``
-     - r12
+     - r17
    * - slice layout
      - ``tfe_slice.gds``
      - ``make -C flow slice-gds slice-views``
-     - r11
-   * - slice timing, SS, TT and FF
-     - ``tfe_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - r17
+   * - slice timing, ``func`` and ``shift``, SS, TT and FF, late and early
+     - ``tfe_slice_slow.lib``, ``_slow_min.lib``, ...,
+       ``tfe_slice_shift_fast_min.lib``
      - ``make -C flow slice-views``
-     - r11
+     - r17
    * - slice netlist
      - ``tfe_slice.v``
      - ``make -C flow slice-final``
-     - r11
+     - r17
    * - slice parasitics, each corner
      - ``tfe_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make -C flow slice-views``
-     - r11
+     - r17
    * - slice constraints
      - ``tfe_slice_MODE_CORNER.sdc``
      - ``make handoff``
-     - r11
+     - r17
    * - cluster abstract, reserved M6 tracks open
      - ``tfe_cluster.lef``
      - ``make handoff``
-     - r12
+     - r17
    * - cluster layout
      - ``tfe_cluster.gds``
-     - ``make -f eco/cluster/Makefile final``
-     - r12
+     - ``make -C flow cluster-gds``
+     - r17
    * - cluster netlist
      - ``tfe_cluster.v``
-     - ``make -f eco/cluster/Makefile final``
-     - r12
+     - ``make -C flow cluster-final``
+     - r17
    * - cluster timing, ``func`` and ``shift``, SS, TT and FF, late and early
      - ``tfe_cluster_slow.lib``, ``_slow_min.lib``, ...,
        ``tfe_cluster_shift_fast_min.lib``
      - ``make handoff``
-     - r12
+     - r17
    * - cluster parasitics, each corner
      - ``tfe_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make handoff``
-     - r11
+     - r17
    * - cluster constraints
      - ``tfe_cluster_MODE_CORNER.sdc``
      - ``make handoff``
-     - r11
+     - r17
    * - scan and BIST description
      - ``tfe_test.json``
      - ``make handoff``
-     - r11
+     - r17
 
 Corners ``slow``, ``typical`` and ``fast`` are the kit's SS, TT and FF
 libraries. The kit has one set of extraction rules, so the three SPEF files of
@@ -234,7 +234,7 @@ on an opened abstract that leaves three drawn shapes uncovered.
 constraints and with the hand-off SDC in every mode and corner, and fails if
 the worst setup or hold slack differs by more than 0.1 ps. It then runs
 ``scripts/checks/scan_shift.py`` on both netlists against ``tfe_test.json``.
-On the views of runs/r11 (``make handoff-check``, the last step of ``make signoff``):
+On the views of runs/r17 (``make handoff-check`` in its record run):
 
 .. list-table::
    :header-rows: 1
@@ -254,12 +254,36 @@ On the views of runs/r11 (``make handoff-check``, the last step of ``make signof
    * - cluster
      - chains against ``tfe_test.json``
      - 60 chains match, shift simulation passes
+   * - slice
+     - Liberty views, 2 modes x 3 corners
+     - pass, 14,544 figures, largest difference 0.00 ps
    * - cluster
      - Liberty views, 2 modes x 3 corners
-     - pass, 57,000 figures, largest difference 0.00 ps (runs/r12)
+     - pass, 57,000 figures, largest difference 0.00 ps
    * - slice, cluster
      - abstracts against the reserved M6 tracks and the layouts
-     - pass, 851 and 1,841 tracks open; the blocked abstracts fail (runs/r12)
+     - pass, 851 and 1,841 tracks open; the blocked abstracts fail
+
+Slice timing views
+~~~~~~~~~~~~~~~~~~
+
+The slice's views are written the same way, by ``make -C flow slice-views``
+from the slice's final netlist and SPEF (``scripts/handoff/exact_liberty.tcl``,
+one corner and mode an sta session): ``tfe_slice_CORNER.lib`` and
+``tfe_slice_shift_CORNER.lib``, each with its ``_min.lib``. They are exact at
+``slice.sdc``'s boundary, the ``BUFx2_ASAP7_75t_R`` driver on every input,
+``clk`` included, and 10 fF on every output. In the cluster the ``clk`` pins
+see a transition of 88 to 96 ps from the cluster's tree (r08) instead of the
+buffer's 81 ps at SS, which moves the slice's insertion delay by a few ps;
+flat timing reads the real one. ``make handoff-check`` holds the views to the
+slice's netlist and SPEF in func and shift at SS, TT and FF, in the port
+groups ``quad``, ``request``, ``lane``, ``load``, ``bist`` (with ``rst_n``)
+and ``scan``.
+
+The early clock-to-output is 7 to 9 ps shorter than the late one at FF and
+15 to 17 ps at SS. Sign-off takes one Liberty file a corner for a macro, so
+``signoff/cluster.toml`` and the cluster's flow read the early view at FF,
+where hold binds, and the late views at SS and TT.
 
 Cluster timing views
 ~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +327,7 @@ and 10 fF loads in place. Each arc is then set so that the view, driven and
 loaded the same way, gives the flat figure. This removes the driver's delay
 into each port net, which the chip adds again at the pin, and the 10 fF that
 the draft's output tables count twice. Views written without the driver, as
-the slice's are, differed from the flat timing by up to 12 ps on late
+the slice's were up to release 1.1, differed from the flat timing by up to 12 ps on late
 clock-to-output (wire to the pin under 10 fF) and 7.5 ps on the ``apb_``
 inputs (the 12.5 fF ``pclk`` port net driven by the buffer).
 

@@ -247,3 +247,23 @@ One row per run that decided something. Slack is at SS in ps against the
      -
      -
      - ``r16_hold_trace.rst``
+   * - r17
+     - slice
+     - routed at a 5 ps hold margin on exact views; record run from an empty build folder (8a1d48c), slice's routed rounds to sign-off again at 5c1aa33 with the hold round's clock-buffer swap: SIGNOFF PASS, 393 hold buffers, 44,778 cells
+     - +8.24
+     - 0
+     - +2.53
+     - 0
+     - 0
+     - 6,604
+     - ``r17_exact_views.rst``
+   * - r17
+     - cluster
+     - the record run's cluster on the exact slice views: 0 router markers without an ECO, SIGNOFF PASS (29 checks), flat timing of every flop, chip-wire and hand-off checks
+     - +8.04
+     - 0
+     - +4.40; +1.2 flat
+     - 0
+     - 0
+     - 5,418
+     - ``r17_exact_views.rst``

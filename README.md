@@ -27,54 +27,56 @@ slice (28 checks), the cluster (29) and the cluster's ECO (30; its release
 run 31), the own checks on both databases, the chip-wire checks and the
 hand-off check, with release 1.0's figures throughout.
 
-Main after release 1.1 carries the first work toward release 1.2 (runs/r16):
-the slice's 6,344 hold buffers traced by the pin each serves
-(`make hold-trace`), and four fixes at the slice's tree stage, judged at the
-tree and global route (1,560 hold buffers at the 15 ps margin, 326 at 5 ps)
-but not yet routed or signed off. `make signoff` at main's head therefore
-builds a slice that is not release 1.1's; 85b02ba builds release 1.1. What
-is still open is listed under Open.
+Main carries release 1.2's content, which is built and signed off but not
+yet released (runs/r16, runs/r17). The slice repairs hold to 5 ps instead
+of 15 on exact timing views, with its chains ordered along its tree, and
+ends with 393 hold buffers and 44,778 cells instead of 6,344 and 50,722;
+the cluster's tree rules keep the reserved tracks' spacing, so it needs no
+ECO; flat timing times every flop in every mode. The Targets table gives
+the figures of runs/r17, SIGNOFF PASS at both levels. The release run, one
+`make signoff` from an empty build folder, is still to come; 85b02ba builds
+release 1.1. What is still open is listed under Open.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 passed | `signoff run signoff/slice.toml --record`, runs/r15; `--release`, runs/r11 |
-| clock, slice routed | 892.8 ps at SS | setup +8.25 ps, hold +8.89 ps (every mode and corner) | sign-off, runs/r15 |
-| slice electrical | Liberty limits | 19 of 19 items; worst slew 280.4 ps at SS | sign-off, runs/r15 |
-| slice port skew | 44.6 ps | 39.1 ps at SS, 0 of 762 port registers over | sign-off, runs/r15 |
-| slice IR drop | 1.0% share of 3% | 0.902% VDD, 0.903% VSS | sign-off, runs/r15 |
-| slice outline | 17,900 um2 | 17,898 um2 | sign-off `goals`, runs/r15 |
-| slice power | | 40.4 mW at TT, bench workload | sign-off, runs/r15 |
-| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 passed | `signoff run signoff/cluster.toml --record`, runs/r15; `--release`, runs/r11 |
-| clock, cluster routed | 892.8 ps at SS | setup +7.25 ps at SS; hold +4.37 ps at FF, +9.6 ps at TT, +14.1 ps at SS (every mode), on the slices' views | sign-off, runs/r15 |
-| cluster electrical | Liberty limits | 19 of 19 items; worst slew 278.2 ps at SS (r10: two pins up to 324.7 ps) | sign-off, runs/r15 |
-| cluster port skew | 44.6 ps | 21.6 ps at SS, 0 of 1,144 port registers over (r08: 75.8 ps) | sign-off, runs/r15 |
-| cluster IR drop | 2% | 0.662% VDD, 0.634% VSS (r08: 5.75% and 6.90%) | sign-off, runs/r15 |
-| cluster DRC | no marker | drc 3 of 3 (258 rules), lvs 7 of 7 | sign-off, runs/r15 |
-| cluster outline | 94,000 um2 | 91,953 um2 | sign-off `goals`, runs/r15 |
-| cluster power | | 167.6 mW at TT, bench workload | sign-off, runs/r15 |
-| cluster hold repair at the tree | a few hundred buffers | 482 at the tree, 4 at global route (r08: 6,629 and 541) | flow, runs/r15 |
-| flat timing, both levels | met in func, bist and shift at SS and FF | setup +6.8 ps (func and bist, SS), hold +3.2 ps (func and bist, FF), shift met (setup +2.22 ns, hold +9.9 ps); all four slice placements in one flat netlist (r10: hold -5.1 ps at FF) | `make flat-timing`, runs/r15 |
-| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r15 |
-| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r15 |
-| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r15 |
-| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r15 |
-| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r15 |
-| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r15 |
-| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r15 |
-| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r15 |
-| slice utilization, aspect | 54%, 1.5:1 | 53.6% placed (57.5% routed, fill left out), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r15 |
-| SLVT share | 28% | slice 11.2% of 50,722 cells; cluster 11.9% of 30,710 own cells | `slice-check-final`, `cluster-check`, runs/r15 |
-| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r15 |
-| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r15 |
-| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r15 |
-| sign-off, cluster ECO (release 1.1) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; frozen against release 1.0: 0 cells added, removed, resized or moved, 0 nets rerouted, wires of M1 to M9 unchanged; setup +7.25 ps, hold +4.37 ps | `signoff run signoff/cluster_eco.toml --record`, `--release` (31 passed), runs/r15 |
-| ECO: router markers | 0 | tree rule against the reservation: 1 net, 2 via landings at 32 nm under a 64 nm rule in release 1.0; none after the ECO | `eco/cluster/reserved_spacing.py`, runs/r12; sign-off `goals`, runs/r15 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/slice.toml --record`, runs/r17 |
+| clock, slice routed | 892.8 ps at SS | setup +8.24 ps, hold +2.53 ps (every mode and corner; release 1.1 +8.25 and +8.89) | sign-off, runs/r17 |
+| slice electrical | Liberty limits | 19 of 19 items; worst slew 273.2 ps at SS | sign-off, runs/r17 |
+| slice port skew | 44.6 ps | 34.8 ps at SS, 0 of 765 port registers over (release 1.1 39.1 ps) | sign-off, runs/r17 |
+| slice IR drop | 1.0% share of 3% | 0.903% | sign-off, runs/r17 |
+| slice outline | 17,900 um2 | 17,898 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r17 |
+| slice power | lower than release 1.1 | 40.284 mW at TT, bench workload (release 1.1 40.374 mW; logic without the SRAMs 6.652 against 6.742 mW) | sign-off, runs/r17 |
+| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/cluster.toml --record`, runs/r17 |
+| clock, cluster routed | 892.8 ps at SS | setup +8.04 ps at SS; hold +4.40 ps at FF, +17.3 ps at TT, +29.7 ps at SS (every mode), on the slices' exact views, early at FF | sign-off, runs/r17 |
+| cluster electrical | Liberty limits | 19 of 19 items; worst slew 289.9 ps at SS (release 1.1 278.2 ps) | sign-off, runs/r17 |
+| cluster port skew | 44.6 ps | 23.4 ps at SS, 0 of 1,144 port registers over (release 1.1 21.6 ps) | sign-off, runs/r17 |
+| cluster IR drop | 2% | 0.734% VDD, 0.749% VSS (release 1.1 0.662% and 0.634%) | sign-off, runs/r17 |
+| cluster DRC | no marker | drc 3 of 3, lvs 7 of 7 | sign-off, runs/r17 |
+| cluster outline | 94,000 um2 | 91,953 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r17 |
+| cluster power | lower than release 1.1 | 167.34 mW at TT, bench workload (release 1.1 167.56 mW; spine's own 6.20 against 6.07 mW) | sign-off, runs/r17 |
+| cluster hold repair | a few hundred buffers | 1,282 at the tree, 2,155 hold buffers in all (release 1.1 482 and 869), since the exact slice views show the slices' edges under the cluster's 10 ps margin (Open) | flow, runs/r17 |
+| flat timing, both levels | every flop timed, met in func, bist and shift at SS and FF | 33,630 of 33,632 flops timed in every mode and corner (the other two are reset synchronizers' first stages on tie cells); setup +4.1 ps (func and bist, SS), hold +1.2 ps (FF), shift setup +2.26 ns; all four slice placements in one flat netlist (release 1.1: +6.8 and +3.2 ps, with 32,341 flops untimed in shift and 252 unclocked in bist) | `make flat-timing`, runs/r17 |
+| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r17 |
+| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r17 |
+| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r17 |
+| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r17 |
+| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r17 |
+| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r17 |
+| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r17 |
+| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r17 |
+| slice utilization, aspect | 54%, 1.5:1 | 54.9% routed (fill left out; release 1.1 57.5%), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r17 |
+| SLVT share | 28% | slice 12.8% of 44,778 cells; cluster 11.2% of 32,179 own cells | `slice-check-final`, `cluster-check`, runs/r17 |
+| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r17 |
+| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r17 |
+| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r17 |
+| router markers, cluster, without an ECO | 0 | 0 at the end of detailed route (release 1.1: 2, mended by its ECO); tree rules keep M6's 32 nm, 0 nets closer to a reserved track than their rule | `make reserved-spacing`, runs/r17 |
+| hold buffers, slice | at most 600 | 393: 0 at placement, 293 at the tree, 100 at global route (release 1.1: 6,344); 10 threshold swaps after routing | flow, `route_hold_swap.tcl`, runs/r17 |
 | chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks: drc 3 of 3, 0 markers beyond the stock rules (220,502 stock markers, as without the wires), on release 1.0 and on the ECO; router's checker: no marker naming the wires | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router`, runs/r15 |
-| abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, 5,807 and 70,594 drawn M6 shapes covered; the blocked abstracts of release 1.0 fail on every track | `lef_tracks.py` in `make handoff-check`, runs/r15 |
-| cluster timing views | within 1 ps of the netlist | 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps; in shift every `scan_in` and `scan_out` is timed; one clock-to-output arc moved by 2 ps fails the check (`make checks-bad`) | `liberty_check.py` in `make handoff-check`, runs/r15 |
-| cells | slice 26,000, spine 14,000 planned | slice 43,190 after synthesis, 50,722 routed; spine 22,188 after synthesis, 30,710 routed | sign-off, checks, runs/r15 |
+| abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, every drawn M6 shape covered; the blocked abstracts fail on every track; outlines and pins equal release 1.1's | `lef_tracks.py` in `make handoff-check`, `lef_compare.py`, runs/r17 |
+| timing views of both levels | within 1 ps of the netlist | slice 14,544 and cluster 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps (release 1.1's slice views: 51.8 ps); one clock-to-output arc moved by 2 ps fails the check (`make checks-bad`) | `liberty_check.py` in `make handoff-check`, runs/r17 |
+| cells | slice at most 45,000 routed | slice 43,190 after synthesis, 44,778 routed (release 1.1: 50,722); spine 22,188 after synthesis, 32,179 routed (30,710) | sign-off, checks, runs/r17 |
 
 The bench and mutant figures come from `signoff run` on the committed
 testbench inside the whole sign-off runs. The sign-off figures are recorded
@@ -109,16 +111,16 @@ Other targets:
 | `make cases` | writes the bench vectors in `tests/cases` from the reference model |
 | `make model` | runs the two Murphi models of the request link |
 | `make -C flow slice-ci` | the slice from a clean synthesis through placement and its checks |
-| `make -C flow slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-pins slice-final slice-gds slice-views` | the slice from placement to GDS and its views (`slice-pins` redraws the supply pins of a database routed before they were drawn in segments) |
+| `make -C flow slice-cts slice-grt slice-route slice-eco slice-skew-eco slice-pins slice-final slice-gds slice-views` | the slice from placement to GDS and its views (`slice-eco` swaps thresholds for setup and then for hold on the routed database; `slice-pins` redraws the supply pins of a database routed before they were drawn in segments; `slice-views` writes the exact timing views, late and early, in func and shift) |
 | `make -C flow slice-abstract`, `slice-grt-views` | early slice views from the placed slice and from its global route, so the cluster can start before the slice is routed |
 | `make -C flow slice-check`, `slice-check-final` | floorplan, reservation, pin, layer, scan-chain and SLVT checks on the placed and the routed slice |
 | `make -C flow cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-skew-eco`, then `bash flow/cluster/flat_eco.sh`, then `make -C flow cluster-final cluster-gds` | the cluster from synthesis to GDS with its threshold-swap, port-skew and flat ECO rounds, on the slice's views (`CLUSTER_VARIANT=final`, the build of runs/r11; `flat_eco.sh` reads `NUM_CORES` and `CLUSTER_VARIANT` from the environment) |
 | `make -C flow cluster-check` | floorplan, reservation, pin, layer and SLVT checks on the routed cluster |
-| `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff` |
+| `make scan-shift reset-x-final flat-timing` | the own checks on the final netlists and SPEF that the sign-off runs leave in `build/signoff`; flat timing fails on a clocked flop without a timed data input in any mode |
 | `make checks-bad` | shows each own check failing on its bad input under `tests/cases` |
-| `make -f eco/cluster/Makefile rule final` | the cluster's ECO on the release-1.0 database, to `build/flow/cluster/results/asap7/cluster/eco` |
-| `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router` | copies of the ECO's and release 1.0's layouts with a wire on every reserved M6 track, judged by sign-off's DRC and by the router's checker |
-| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, then the cluster's ECO, runs `signoff run` at both levels and on the ECO (and `--release` on the ECO), the own checks on the final databases and the hand-off, and prints one line per level and check (`scripts/signoff.sh`; about 3 h 20 min to the release-1.0 databases on 15 cores from a clean build folder, and about 2 h more). It resumes: a step whose inputs' content is unchanged since it passed is skipped |
+| `make chip-wires-drc chip-wires-router reserved-spacing` | a copy of the cluster's layout with a wire on every reserved M6 track, judged by sign-off's DRC and by the router's checker (the slice's layout alone too), and the tree rules and route markers beside the reserved tracks |
+| `make hold-trace` | the slice's hold buffers by the pin each serves, the corner and mode that ask for them and where the clock paths part (runs/r16) |
+| `make signoff` | rebuilds both levels from synthesis to GDS with their ECO rounds, runs `signoff run --release` once at each level, the own checks on the final databases, the chip-wire checks and the hand-off, and prints one line per level and check (`scripts/signoff.sh`). `scripts/signoff.sh --record` runs the sign-off passes with `--record` instead, after a change that moves the figures. It resumes: a step whose inputs' content is unchanged since it passed is skipped |
 | `make handoff`, `make handoff-check` | writes the hand-off views of both levels into `build/handoff` and checks their constraints, abstracts, timing views and scan description against the final netlists and layouts (`doc/integration.rst`) |
 
 ## RTL freeze
@@ -174,6 +176,10 @@ left as they are:
 - `make signoff` runs the ECO, its sign-off and release run, the chip-wire
   checks and the hand-off from the ECO's database.
 
+The ECO and `signoff/cluster_eco.toml` left main after release 1.1, since
+the cluster that main builds keeps the reserved tracks' spacing itself and
+the ECO's start database is no longer built; 85b02ba builds both.
+
 ## Release 1.0
 
 Release 1.0 is commit eec2dbf. Its figures are those of runs/r11, whose last
@@ -223,37 +229,42 @@ Known open items are listed under Open.
 
 ## Open
 
-- The cluster's build scripts still give the tree's root nets a rule of
-  64 nm on M6, so a rebuild brings the router's two markers back until the
-  cluster's tree stage sets M6's own spacing in those rules (runs/r12); the
-  ECO does it on the released database.
-- In shift the constraints hold `scan_en` at 1, which OpenSTA takes through
-  each clock gate's SE pin and then drops the gate's rising arc: flops behind
-  a gate are untimed in shift in `make flat-timing` and in the hand-off SDC
-  check. Sign-off times them. The cluster's shift Liberty views and their
-  check hold the scan flops' SE pins instead (`scripts/handoff/shift_case.tcl`);
-  flat timing in shift has not been rerun that way.
-- The slices' views hold one late table an arc, so hold at the slice edges
-  is judged by flat timing (+3.2 ps at FF after the flat ECO), not by
-  sign-off on the views. Held against the flat slice by the cluster views'
-  check, `tfe_slice_slow.lib` differs by up to +33 ps on late and +52 ps on
-  early clock-to-output, -18 ps on setup and +15 ps on hold.
+- Release 1.2 is not released yet. Its content was built and signed off
+  in runs/r17: a `scripts/signoff.sh --record` run from an empty build
+  folder at 8a1d48c, and the slice's routed rounds, sign-off and views again
+  at 5c1aa33, whose only change is the slice's hold round. The cluster of
+  that run was built on 8a1d48c's slice views, which differ from 5c1aa33's
+  by four threshold swaps inside the slice. The release run, one
+  `make signoff` from an empty build folder at the release commit, has not
+  been run.
+- The cluster keeps its hold margin of 10 ps, set while the slices' views
+  were inexact. With exact views its repair now pads the `quad_coord`
+  feedthroughs into the slices, whose input registers release 1.1's slices
+  padded themselves, and the slices' lane outputs into the spine's queues,
+  which release 1.1's late views read 27 ps late: 2,155 hold buffers in the
+  spine (release 1.1: 869), 32,179 own cells (30,710). Counted before the tree's repair, 342 endpoints miss at 0 ps and
+  684 at 5 ps (runs/r17). The margin has not been lowered in this release.
+- The slices' views hold one clock-to-output table an arc. Sign-off and the
+  cluster's flow read the early view at FF and the late one at SS and TT, so
+  hold at the slices' outputs at SS (15 to 17 ps) and setup at FF (7 to
+  9 ps) are read optimistic there; flat timing judges both (runs/r17). The
+  views are exact at `slice.sdc`'s boundary, whose input buffer gives `clk`
+  81 ps of transition at SS where the cluster's tree gives 88 to 96 ps.
+- The hand-off SDC check still holds `scan_en` at its port in shift, as the
+  committed constraints do, so behind a clock gate it compares two untimed
+  flops; flat timing and the Liberty checks hold the SE pins instead.
 - The chip-wire DRC is sign-off's, which runs the deck on 195 of the
   cluster's 972 windows (every window of the spine's column among them); the
   rest of the die is covered by the abstracts' check and the router's
   checker, not by the deck.
-- Release 1.2 is under way (runs/r16). The slice's tree stage now reorders
-  the chains along the tree, hangs each SRAM clock on its own registers'
-  gate, makes the input ports' buffers delay cells for hold and no longer
-  repairs hold before the tree. These were judged at the tree and global
-  route only: the slice has not been routed, signed off or put into the
-  cluster with them, and its views are still written the release-1.1 way.
-  The hold margin stays 15 ps until the views are exact; at 15 ps the fixes
-  leave 1,560 hold buffers against the target of 600, at 5 ps 326.
 - The inputs' minimum delay is 0 at the mean clock arrival at both levels,
   so each input register behind a gate needs some 20 ps of delay at FF; the
-  slice now takes it in its port buffers (runs/r16). The hold side of the
-  budgets has not been split between sender and receiver.
+  slice takes it in its port buffers (runs/r16), and the cluster adds more
+  where the slices' registers sit after the spine's mean (runs/r17). The
+  hold side of the budgets has not been split between sender and receiver.
+- The slice's hold slack at FF is +2.5 ps, against +8.9 ps in release 1.1,
+  since its margin fell from 15 to 5 ps; the routed round's hold swaps take
+  the paths that routing pushed under 2 ps (10 cells in runs/r17).
 - The bench's random draws come from one shared generator in several models,
   so a change that reorders the simulator's processes changes the stimulus
   of a seed (seen on the r09 RTL change); the checks stay valid, but two
