@@ -418,3 +418,21 @@ Sign-off passes
 ``--record`` with ``scripts/signoff.sh --record``), and the cluster's
 sign-off beside the own checks, the chip-wire checks and the hand-off. The
 ECO's build, sign-off and release run are gone with it.
+
+The record run took 3 h 52 min, 07:21:12 to 11:13:11, against 5 h 11 min
+for r15's release run of release 1.1 on this machine; for the first 70
+minutes it shared the machine with the scratch cluster and then with the
+slice's second pass, so the figure is an upper bound, not the release run's
+time. Its steps, in minutes: slice 59 (route 37), cluster build 105 (route
+62, each ECO round 1 to 7), then side by side the cluster's sign-off 38, the
+hand-off 12 and its check 26, the chip-wire router check 25 and DRC copy
+41, scan shift 8, reset 1 and flat timing 6. The slice's sign-off (18) and
+router check (21) ran beside the cluster's build. The tail after the
+cluster's GDS took 68 min, against about 2 h 15 min in r15 (the cluster's
+sign-off 30 min, the ECO's 33 and then a tail of 71). Every step
+passed; ``scripts/signoff_summary.py`` ended ``slice verdict PASS`` and
+``cluster verdict PASS`` with every own step PASS.
+
+Not done here: the release run from an empty build folder with
+``--release`` (this run recorded, so its record check was not compared); a
+clean timing of it; and any lower hold margin at the cluster.

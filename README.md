@@ -73,7 +73,7 @@ release 1.1. What is still open is listed under Open.
 | routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r17 |
 | router markers, cluster, without an ECO | 0 | 0 at the end of detailed route (release 1.1: 2, mended by its ECO); tree rules keep M6's 32 nm, 0 nets closer to a reserved track than their rule | `make reserved-spacing`, runs/r17 |
 | hold buffers, slice | at most 600 | 393: 0 at placement, 293 at the tree, 100 at global route (release 1.1: 6,344); 10 threshold swaps after routing | flow, `route_hold_swap.tcl`, runs/r17 |
-| chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks: drc 3 of 3, 0 markers beyond the stock rules (220,502 stock markers, as without the wires), on release 1.0 and on the ECO; router's checker: no marker naming the wires | `make -f eco/cluster/Makefile chip-wires-drc chip-wires-router`, runs/r15 |
+| chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks of the rebuilt cluster: drc 3 of 3, 0 markers beyond the stock rules (220,445 stock markers in 18 rules); router's checker: 0 markers name the wires, on the cluster and on the slice alone | `make chip-wires-drc chip-wires-router`, runs/r17 |
 | abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, every drawn M6 shape covered; the blocked abstracts fail on every track; outlines and pins equal release 1.1's | `lef_tracks.py` in `make handoff-check`, `lef_compare.py`, runs/r17 |
 | timing views of both levels | within 1 ps of the netlist | slice 14,544 and cluster 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps (release 1.1's slice views: 51.8 ps); one clock-to-output arc moved by 2 ps fails the check (`make checks-bad`) | `liberty_check.py` in `make handoff-check`, runs/r17 |
 | cells | slice at most 45,000 routed | slice 43,190 after synthesis, 44,778 routed (release 1.1: 50,722); spine 22,188 after synthesis, 32,179 routed (30,710) | sign-off, checks, runs/r17 |
