@@ -243,7 +243,12 @@ Known open items are listed under Open.
   padded themselves, and the slices' lane outputs into the spine's queues,
   which release 1.1's late views read 27 ps late: 2,155 hold buffers in the
   spine (release 1.1: 869), 32,179 own cells (30,710). Counted before the tree's repair, 342 endpoints miss at 0 ps and
-  684 at 5 ps (runs/r17). The margin has not been lowered in this release.
+  684 at 5 ps (runs/r17). The margin has not been lowered yet. With the
+  extra buffers the cluster's port skew (23.4 against 21.6 ps), IR drop
+  (0.749% against 0.662%), worst slew (289.9 against 278.2 ps) and flat
+  slacks (+4.1 and +1.2 against +6.8 and +3.2 ps) are worse than release
+  1.1's, all within their limits; release 1.2 asks for them to stay at 1.1's
+  or better, so these are misses until the margin is revisited.
 - The slices' views hold one clock-to-output table an arc. Sign-off and the
   cluster's flow read the early view at FF and the late one at SS and TT, so
   hold at the slices' outputs at SS (15 to 17 ps) and setup at FF (7 to
