@@ -40,15 +40,8 @@ if {[llength $sram_cells]} {
     set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# A slice's timing view holds one table for each arc, from the slice's late analysis, so its early delays are
-# too long: on r08's lane_data paths flat timing read hold 16.5 ps (SS) and 8 ps (FF) below the view. The
-# flow repairs hold against the slices' arcs taken 10% early, and flat timing checks the result.
-if {$mode eq "flow"} {
-    set slices [get_cells -quiet -filter "ref_name == tfe_slice" *]
-    if {[llength $slices]} {
-        set_timing_derate -early 0.90 -cell_delay $slices
-    }
-}
+# The slices' views are exact, with an early view of their own at the fast corner, so the slices take the
+# common derates in every mode, the flow's too.
 
 # CASE ANALYSIS
 # Functional operation and BIST run with scan shift off and the reset synchronizers in use.

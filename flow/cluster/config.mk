@@ -80,7 +80,8 @@ export POST_DETAIL_PLACE_TCL = $(TFE_ROOT)/flow/scripts/supply_check.tcl
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps 5 ps, as the slice does, now that the slices' views are exact (runs/r18).
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 # Design repair keeps slew 20% under the limit, as in the slice, whose long nets rose by up to 17% from
 # global-route wires to routed ones (r05).
@@ -116,3 +117,5 @@ export GDS_ALLOW_EMPTY = fake.*
 # ECO
 # The routed repair works on extracted wires, with a few ps kept for the second extraction.
 export TFE_ECO_SETUP_MARGIN ?= 8
+# The port-skew round aims at 45% of the limit (20.1 ps at 1.12 GHz), below release 1.1's 21.6 ps (runs/r18).
+export TFE_PORT_SKEW_TARGET = 0.45

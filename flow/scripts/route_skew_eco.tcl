@@ -1,8 +1,9 @@
 # PORT-SKEW ECO ON THE ROUTED DATABASE
-# A port register whose clock arrives more than 90% of the port-skew limit from the mean has the clock
-# buffers above it swapped, nearest the register first, one buffer a round: to the fastest threshold where
-# it is late, to the slowest where it is early, until it is under 90% at every corner or its branch has
-# no cell left to swap. A swap moves every register below the buffer, so each round reports the whole spread
+# A port register whose clock arrives further from the mean than the target, 90% of the port-skew limit
+# unless TFE_PORT_SKEW_TARGET gives another share, has the clock buffers above it swapped, nearest the
+# register first, one buffer a round: to the fastest threshold where it is late, to the slowest where it is
+# early, until it is within the target at every corner or its branch has no cell left to swap. A swap moves
+# every register below the buffer, so each round reports the whole spread
 # again. The flavours share one layout, so the wires stay as they are. In r08 sign-off read the slice's two
 # u_collar_map pin_enable registers at +47.6 ps against 44.6 ps at SS, and the cluster's port registers from
 # -75.8 to +58.6 ps.
@@ -57,14 +58,17 @@ proc next_driver {iterm round_swapped direction} {
 # drops the swapped cells' wires, so this session only writes the list of swaps.
 global_route -start_incremental
 set swapped {}
+# The target is a share of the limit: 90% unless TFE_PORT_SKEW_TARGET gives another.
+set target [expr {[info exists ::env(TFE_PORT_SKEW_TARGET)] ? $::env(TFE_PORT_SKEW_TARGET) : 0.9}]
+utl::info FLW 994 [format "Port-skew target %.0f%% of the limit." [expr {100.0 * $target}]]
 for {set round 1} {$round <= 4} {incr round} {
     set outliers {}
     dict for {clock pins} $offsets {
         set limit [expr {0.05 * [[sta::find_clock $clock] period]}]
         dict for {pin times} $pins {
-            if {[tcl::mathfunc::max {*}[dict values $times]] > 0.9 * $limit} {
+            if {[tcl::mathfunc::max {*}[dict values $times]] > $target * $limit} {
                 lappend outliers $pin earlier
-            } elseif {[tcl::mathfunc::min {*}[dict values $times]] < -0.9 * $limit} {
+            } elseif {[tcl::mathfunc::min {*}[dict values $times]] < -$target * $limit} {
                 lappend outliers $pin later
             }
         }
