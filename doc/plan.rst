@@ -356,11 +356,12 @@ there:
   pushes out, by swapping the clock cells above them to a faster or slower
   threshold.
 
-The views are written without the slice's derates and with the clock
-transition that the cluster delivers at the slice pin (96 ps at SS, 88 ps
-at FF). One table an arc still holds the late delay, so the flow repairs hold
-against the slices' arcs taken 10% early, and flat timing
-(``make flat-timing``) is the measure of the slice edges.
+The views are written without the slice's derates, one corner a session,
+exact at the slice's constraints' boundary (``scripts/handoff/exact_liberty.tcl``),
+each with an early companion. The cluster's flow and sign-off read the early
+view at FF and the late one at SS and TT, and the slices take the common
+derates there (runs/r17, runs/r18). Flat timing (``make flat-timing``)
+remains the measure of the slice edges.
 
 Budgets
 -------

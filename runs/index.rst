@@ -267,3 +267,33 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 5,418
      - ``r17_exact_views.rst``
+   * - r18
+     - cluster
+     - cause of the spine's extra hold buffers (the flow mode's 10% early slice derate); scratch cluster at a 5 ps margin with the common derates: 678 hold buffers at the tree, 856 in all (r17: 1,282 and 2,155)
+     - +1.20 (global route)
+     - 0
+     - +3.39 (global route)
+     - 0
+     -
+     -
+     - ``r18_cluster_hold.rst``
+   * - r18
+     - slice
+     - make signoff from an empty build folder at 0660743, one uninterrupted run, 3 h 30 min on a shared machine: SIGNOFF PASS with r17's figures (release 1.2)
+     - +8.24
+     - 0
+     - +2.53
+     - 0
+     - 0
+     - 6,604
+     - ``r18_cluster_hold.rst``
+   * - r18
+     - cluster
+     - the same run: SIGNOFF PASS (30 with the record), port skew 18.8 ps, 856 hold buffers, flat timing of every flop, own, chip-wire and hand-off checks PASS (release 1.2)
+     - +6.32
+     - 0
+     - +3.80; +2.1 flat
+     - 0
+     - 0
+     - 5,325
+     - ``r18_cluster_hold.rst``

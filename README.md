@@ -12,71 +12,64 @@ BIST and full scan.
 
 <img src="doc/cluster_routed.png" width="180" alt="routed cluster">
 
-The final cluster of runs/r11: four slices, left R0 and right MY, around the
-spine (`make -C flow cluster-routed-image`). The slice's routed layout is in
-`doc/slice_routed.png`.
+The final cluster of release 1.2 (runs/r18): four slices, left R0 and right
+MY, around the spine (`make -C flow cluster-routed-image`). The slice's
+routed layout is in `doc/slice_routed.png`.
 
-**Status: releases 1.0 and 1.1 are signed off.** Release 1.0 (commit
-eec2dbf, runs/r11) ends SIGNOFF PASS at the slice (28 checks) and at the
-cluster (29 checks), with `signoff/pending` empty, and every own check
-passes. Release 1.1 (commit 85b02ba, runs/r15) adds the cluster's ECO
-(`eco/cluster`), hand-off abstracts with the reserved M6 tracks open, and
-the cluster's Liberty views. One uninterrupted `make signoff` from an empty
-build folder at 85b02ba passed every step in 5 h 11 min: SIGNOFF PASS at the
-slice (28 checks), the cluster (29) and the cluster's ECO (30; its release
-run 31), the own checks on both databases, the chip-wire checks and the
-hand-off check, with release 1.0's figures throughout.
-
-Main carries release 1.2's content, which is built and signed off but not
-yet released (runs/r16, runs/r17). The slice repairs hold to 5 ps instead
-of 15 on exact timing views, with its chains ordered along its tree, and
-ends with 393 hold buffers and 44,778 cells instead of 6,344 and 50,722;
-the cluster's tree rules keep the reserved tracks' spacing, so it needs no
-ECO; flat timing times every flop in every mode. The Targets table gives
-the figures of runs/r17, SIGNOFF PASS at both levels. The release run, one
-`make signoff` from an empty build folder, is still to come; 85b02ba builds
-release 1.1. What is still open is listed under Open.
+**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 (commit
+0660743, runs/r18) is one uninterrupted `make signoff` from an empty build
+folder, 12:48 to 16:18 UTC (3 h 30 min) on the 15-core machine of
+release 1.1's run (5 h 11 min): SIGNOFF PASS at the slice (28 checks) and
+the cluster (30 with `--release`), every own check, the chip-wire checks and
+the hand-off check passing, with `signoff/pending` empty. The slice repairs
+hold to 5 ps on exact timing views and carries 393 hold buffers and 44,778
+cells (release 1.1: 6,344 and 50,722); the cluster needs no ECO, carries
+856 hold buffers (869) and times the slices as sign-off does; flat timing
+times every flop in every mode; power is lower at both levels. The
+cluster's IR drop and worst slew and the slice's SLVT share are worse than
+release 1.1's, within their limits (Open). Release 1.1 is commit 85b02ba (runs/r15), release 1.0 commit
+eec2dbf (runs/r11).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/slice.toml --record`, runs/r17 |
-| clock, slice routed | 892.8 ps at SS | setup +8.24 ps, hold +2.53 ps (every mode and corner; release 1.1 +8.25 and +8.89) | sign-off, runs/r17 |
-| slice electrical | Liberty limits | 19 of 19 items; worst slew 273.2 ps at SS | sign-off, runs/r17 |
-| slice port skew | 44.6 ps | 34.8 ps at SS, 0 of 765 port registers over (release 1.1 39.1 ps) | sign-off, runs/r17 |
-| slice IR drop | 1.0% share of 3% | 0.903% | sign-off, runs/r17 |
-| slice outline | 17,900 um2 | 17,898 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r17 |
-| slice power | lower than release 1.1 | 40.284 mW at TT, bench workload (release 1.1 40.374 mW; logic without the SRAMs 6.652 against 6.742 mW) | sign-off, runs/r17 |
-| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/cluster.toml --record`, runs/r17 |
-| clock, cluster routed | 892.8 ps at SS | setup +8.04 ps at SS; hold +4.40 ps at FF, +17.3 ps at TT, +29.7 ps at SS (every mode), on the slices' exact views, early at FF | sign-off, runs/r17 |
-| cluster electrical | Liberty limits | 19 of 19 items; worst slew 289.9 ps at SS (release 1.1 278.2 ps) | sign-off, runs/r17 |
-| cluster port skew | 44.6 ps | 23.4 ps at SS, 0 of 1,144 port registers over (release 1.1 21.6 ps) | sign-off, runs/r17 |
-| cluster IR drop | 2% | 0.734% VDD, 0.749% VSS (release 1.1 0.662% and 0.634%) | sign-off, runs/r17 |
-| cluster DRC | no marker | drc 3 of 3, lvs 7 of 7 | sign-off, runs/r17 |
-| cluster outline | 94,000 um2 | 91,953 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r17 |
-| cluster power | lower than release 1.1 | 167.34 mW at TT, bench workload (release 1.1 167.56 mW; spine's own 6.20 against 6.07 mW) | sign-off, runs/r17 |
-| cluster hold repair | a few hundred buffers | 1,282 at the tree, 2,155 hold buffers in all (release 1.1 482 and 869), since the exact slice views show the slices' edges under the cluster's 10 ps margin (Open) | flow, runs/r17 |
-| flat timing, both levels | every flop timed, met in func, bist and shift at SS and FF | 33,630 of 33,632 flops timed in every mode and corner (the other two are reset synchronizers' first stages on tie cells); setup +4.1 ps (func and bist, SS), hold +1.2 ps (FF), shift setup +2.26 ns; all four slice placements in one flat netlist (release 1.1: +6.8 and +3.2 ps, with 32,341 flops untimed in shift and 252 unclocked in bist) | `make flat-timing`, runs/r17 |
-| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r17 |
-| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r17 |
-| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r17 |
-| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r17 |
-| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r17 |
-| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r17 |
-| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r17 |
-| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r17 |
-| slice utilization, aspect | 54%, 1.5:1 | 54.9% routed (fill left out; release 1.1 57.5%), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r17 |
-| SLVT share | 28% | slice 12.8% of 44,778 cells; cluster 11.2% of 32,179 own cells | `slice-check-final`, `cluster-check`, runs/r17 |
-| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r17 |
-| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r17 |
-| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r17 |
-| router markers, cluster, without an ECO | 0 | 0 at the end of detailed route (release 1.1: 2, mended by its ECO); tree rules keep M6's 32 nm, 0 nets closer to a reserved track than their rule | `make reserved-spacing`, runs/r17 |
-| hold buffers, slice | at most 600 | 393: 0 at placement, 293 at the tree, 100 at global route (release 1.1: 6,344); 10 threshold swaps after routing | flow, `route_hold_swap.tcl`, runs/r17 |
-| chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks of the rebuilt cluster: drc 3 of 3, 0 markers beyond the stock rules (220,445 stock markers in 18 rules); router's checker: 0 markers name the wires, on the cluster and on the slice alone | `make chip-wires-drc chip-wires-router`, runs/r17 |
-| abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, every drawn M6 shape covered; the blocked abstracts fail on every track; outlines and pins equal release 1.1's | `lef_tracks.py` in `make handoff-check`, `lef_compare.py`, runs/r17 |
-| timing views of both levels | within 1 ps of the netlist | slice 14,544 and cluster 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps (release 1.1's slice views: 51.8 ps); one clock-to-output arc moved by 2 ps fails the check (`make checks-bad`) | `liberty_check.py` in `make handoff-check`, runs/r17 |
-| cells | slice at most 45,000 routed | slice 43,190 after synthesis, 44,778 routed (release 1.1: 50,722); spine 22,188 after synthesis, 32,179 routed (30,710) | sign-off, checks, runs/r17 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--release`) | `make signoff`, runs/r18 (figures recorded in runs/r17) |
+| clock, slice routed | 892.8 ps at SS | setup +8.24 ps, hold +2.53 ps (every mode and corner; release 1.1 +8.25 and +8.89) | sign-off, runs/r18 |
+| slice electrical | Liberty limits | 19 of 19 items; worst slew 273.2 ps at SS | sign-off, runs/r18 |
+| slice port skew | 44.6 ps | 34.8 ps at SS, 0 of 765 port registers over (release 1.1 39.1 ps) | sign-off, runs/r18 |
+| slice IR drop | 1.0% share of 3% | 0.903% (release 1.1 0.903%) | sign-off, runs/r18 |
+| slice outline | 17,900 um2 | 17,898 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r18 |
+| slice power | lower than release 1.1 | 40.284 mW at TT, bench workload (release 1.1 40.374 mW; logic without the SRAMs 6.652 against 6.742 mW) | sign-off, runs/r18 |
+| sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` (29 and the record) | `make signoff`, runs/r18 |
+| clock, cluster routed | 892.8 ps at SS | setup +6.32 ps at SS; hold +3.80 ps at FF, +9.4 ps at TT, +16.2 ps at SS (every mode), on the slices' exact views, early at FF (release 1.1 +7.25 and +4.37) | sign-off, runs/r18 |
+| cluster electrical | Liberty limits | 19 of 19 items; worst slew 305.8 ps at SS (release 1.1 278.2 ps; Open) | sign-off, runs/r18 |
+| cluster port skew | 44.6 ps | 18.8 ps at SS (release 1.1 21.6 ps) | sign-off, runs/r18 |
+| cluster IR drop | 2% | 0.723% VDD, 0.747% VSS (release 1.1 0.662% and 0.634%; a miss, Open) | sign-off, runs/r18 |
+| cluster DRC | no marker | drc 3 of 3, lvs 7 of 7 | sign-off, runs/r18 |
+| cluster outline | 94,000 um2 | 91,953 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r18 |
+| cluster power | lower than release 1.1 | 167.26 mW at TT, bench workload (release 1.1 167.56 mW) | sign-off, runs/r18 |
+| cluster hold repair | a few hundred buffers | 678 at the tree, 856 hold buffers in all (release 1.1 482 and 869; r17 1,282 and 2,155) | flow, runs/r18 |
+| flat timing, both levels | every flop timed, met in func, bist and shift at SS and FF | 33,630 of 33,632 flops timed in every mode and corner (the other two are reset synchronizers' first stages on tie cells); setup +5.0 ps (bist SS), +5.5 ps (func SS), hold +2.1 ps (FF), shift setup +2.25 ns; all four slice placements in one flat netlist (release 1.1: +6.8 and +3.2 ps, with 32,341 flops untimed in shift and 252 unclocked in bist) | `make flat-timing`, runs/r18 |
+| throughput | 16 lanes a cycle | 16.00 | bench `workload`, sign-off `goals`, runs/r18 |
+| quad to last L1 request | 24 cycles | 21 | bench `latency`, sign-off `goals`, runs/r18 |
+| BIST, APB start to status | 12,000 cycles | 1,379 in the bench and on the cluster's final netlist; `bist_fault` passes on it too | sign-off `goals` and `gatesim`, runs/r18 |
+| mutants, general and control | 85% and 70% | cluster 28 of 30, 19 of 20; slice 30 of 30, 20 of 20 | sign-off, runs/r18 |
+| coverage, lines and branches | 90% | cluster 99.78%, 98.60%; slice 100%, 99.53% | sign-off, runs/r18 |
+| scan chains, slice | 800 flops a chain | 12 chains of 547 to 548, 6,574 flops; shift passes on the final netlist | `scan_shift.py`, `slice-check-final`, runs/r18 |
+| scan chains, cluster | 800 flops, every chain shifts | 60 chains, 33,628 flops, longest 636; all shift on the final netlists | `scan_shift.py`, runs/r18 |
+| four-state reset | no unknown control output | slice 7, cluster 18 control bits known | `reset_x.py` on the final netlists, runs/r18 |
+| slice utilization, aspect | 54%, 1.5:1 | 54.9% routed (fill left out; release 1.1 57.5%), 1.501 | `make -C flow slice-check`, `slice-check-final`, runs/r18 |
+| SLVT share | 28% | slice 12.8% of 44,778 cells; cluster 11.7% of 30,915 own cells (release 1.1: 11.2% and 11.9%) | `slice-check-final`, `cluster-check`, runs/r18 |
+| channels | 12 um | 9.45 um west and east | `cluster-check`, runs/r18 |
+| M6 reservation | every third M6 track free over slices, spine and channels | 1,841 reserved tracks obstructed and free of top-level metal; slice 851 | `cluster-check`, `slice-check-final`, runs/r18 |
+| routing layers | slice to M6, cluster to M7, M8 and M9 for power | as planned; sign-off `routing` 6 of 6 at both levels | `cluster-check`, sign-off, runs/r18 |
+| router markers, cluster, without an ECO | 0 | 0 at the end of detailed route (release 1.1: 2, mended by its ECO); tree rules keep M6's 32 nm, 0 nets closer to a reserved track than their rule | `make reserved-spacing`, runs/r18 |
+| hold buffers, slice | at most 600 | 393: 0 at placement, 293 at the tree, 100 at global route (release 1.1: 6,344); 10 threshold swaps after routing | flow, `route_hold_swap.tcl`, runs/r18 |
+| chip wires on the reserved tracks | no marker | sign-off's DRC with a 32 nm M6 wire on each of the 1,841 reserved tracks of the rebuilt cluster: drc 3 of 3, 0 markers beyond the stock rules (219,684 stock markers in 18 rules); router's checker: 0 markers name the wires, on the cluster and on the slice alone | `make chip-wires-drc chip-wires-router`, runs/r18 |
+| abstracts, reserved M6 tracks | every reserved track open, every drawn M6 shape covered | slice 851 and cluster 1,841 tracks open, every drawn M6 shape covered; the blocked abstracts fail on every track; outlines and pins equal release 1.1's | `lef_tracks.py` in `make handoff-check`, `lef_compare.py`, runs/r18 |
+| timing views of both levels | within 1 ps of the netlist | slice 14,544 and cluster 57,000 figures of every port group in func and shift at SS, TT and FF: largest difference 0.00 ps at the slice and 0.01 ps at the cluster (release 1.1's slice views: 51.8 ps); one clock-to-output arc moved by 2 ps fails the check (`make checks-bad`) | `liberty_check.py` in `make handoff-check`, runs/r18 |
+| cells | slice at most 45,000 routed | slice 43,190 after synthesis, 44,778 routed (release 1.1: 50,722); spine 22,188 after synthesis, 30,915 routed (release 1.1: 30,710) | sign-off, checks, runs/r18 |
 
 The bench and mutant figures come from `signoff run` on the committed
 testbench inside the whole sign-off runs. The sign-off figures are recorded
@@ -143,6 +136,44 @@ The first two do not change the logic. Since r10 both
 levels are synthesized from the RTL after all three. The
 third changes no port behaviour, depth or latency; its second reading is
 row R2-7 of `doc/design_review.rst`.
+
+## Release 1.2
+
+Release 1.2 is commit 0660743. Its figures are those of runs/r18, one
+uninterrupted `make signoff` (`scripts/signoff.sh`, with `--release`) from
+an empty build folder at 0660743, 12:48 to 16:18 UTC (3 h 30 min). The
+machine was shared for part of it (a scratch cluster's build and its
+sign-off until about 16:05, and a CI run from about 16:10), so the time is an
+upper bound; release 1.1's run took 5 h 11 min on the same machine. The
+commit that adds its record changes only `README.md`, `doc/` and `runs/`,
+which no build or check reads. The slice's figures equal runs/r17's to the
+last digit.
+
+Changed since release 1.1, with the RTL and testbench of release 1.1:
+
+- Slice hold repair traced by pin, corner, mode and clock split
+  (`make hold-trace`, runs/r16) and fixed at its causes: chains ordered
+  along the slice's tree, the input buffers as delay cells, a 5 ps margin
+  instead of 15, and a hold round on the routed database
+  (`route_hold_swap.tcl`). Hold buffers 6,344 to 393, cells 50,722 to
+  44,778, power 40.374 to 40.284 mW.
+- Exact slice timing views, one corner and mode a session with an early
+  view (`scripts/handoff/exact_liberty.tcl`), checked within 1 ps of the
+  slice's netlist and SPEF in `make handoff-check` (release 1.1's: 51.8 ps).
+  The cluster is built and signed off on them, and its flow times the
+  slices with the common derates (runs/r18: the 10% early derate of the
+  inexact views had padded 1,286 extra hold buffers). The cluster's hold
+  margin is 5 ps: 856 hold buffers, power 167.56 to 167.26 mW.
+- The cluster's tree rules keep M6's own spacing: 0 router markers without
+  an ECO. `eco/cluster` and `signoff/cluster_eco.toml` left main;
+  85b02ba builds them.
+- The port-skew round aims at 45% of the limit at the cluster: 18.8 ps
+  (21.6 in release 1.1).
+- Flat timing times every flop in shift and bist and fails on a clocked flop
+  left untimed (`make checks-bad` shows it).
+- `make signoff` runs one sign-off pass per level, with the cluster's
+  build, sign-off, own checks, chip-wire checks and hand-off side by side.
+- Abstracts' pins and outlines equal release 1.1's (`lef_compare.py`).
 
 ## Release 1.1
 
@@ -229,26 +260,31 @@ Known open items are listed under Open.
 
 ## Open
 
-- Release 1.2 is not released yet. Its content was built and signed off
-  in runs/r17: a `scripts/signoff.sh --record` run from an empty build
-  folder at 8a1d48c, and the slice's routed rounds, sign-off and views again
-  at 5c1aa33, whose only change is the slice's hold round. The cluster of
-  that run was built on 8a1d48c's slice views, which differ from 5c1aa33's
-  by four threshold swaps inside the slice. The release run, one
-  `make signoff` from an empty build folder at the release commit, has not
-  been run.
-- The cluster keeps its hold margin of 10 ps, set while the slices' views
-  were inexact. With exact views its repair now pads the `quad_coord`
-  feedthroughs into the slices, whose input registers release 1.1's slices
-  padded themselves, and the slices' lane outputs into the spine's queues,
-  which release 1.1's late views read 27 ps late: 2,155 hold buffers in the
-  spine (release 1.1: 869), 32,179 own cells (30,710). Counted before the tree's repair, 342 endpoints miss at 0 ps and
-  684 at 5 ps (runs/r17). The margin has not been lowered yet. With the
-  extra buffers the cluster's port skew (23.4 against 21.6 ps), IR drop
-  (0.749% against 0.662%), worst slew (289.9 against 278.2 ps) and flat
-  slacks (+4.1 and +1.2 against +6.8 and +3.2 ps) are worse than release
-  1.1's, all within their limits; release 1.2 asks for them to stay at 1.1's
-  or better, so these are misses until the margin is revisited.
+- The cluster's IR drop is 0.723% (VDD) and 0.747% (VSS) against release
+  1.1's 0.662% and 0.634%, within the 2% limit but a miss against release
+  1.2's "at or better" rule. Both worst points are the clock root's own
+  cells at the spine's centre (`slice_clock_3` at 129.3, 166.6 um and the
+  root's third wire buffer, a BUFx12f, at 116.6, 131.8 um; in release 1.1 a
+  BUFx6f at 116.4, 126.9 um). The drop follows the root's buffers, which
+  the flow sizes and places on the slices' clock pin load; it did not move
+  with the hold fixes of runs/r18 (r17: 0.734% and 0.749%). Not yet
+  attempted: a smaller or split root buffer, or a strap under it.
+- The slice's SLVT share is 12.8% against release 1.1's 11.2% (limit 28%):
+  about 5,730 SLVT cells against 5,680, in 44,778 cells instead of 50,722,
+  so the share rose mostly because 5,944 cells, most of them hold buffers,
+  left the count. A miss against the "at or better" rule as written; the
+  cluster's share fell from 11.9% to 11.7%.
+- The cluster's worst slew is 305.8 ps at SS (limit 320 ps; release 1.1
+  278.2 ps), and the flat slacks are +5.0 ps setup and +2.1 ps hold against
+  release 1.1's +6.8 and +3.2 ps; all met, and not release targets, but
+  lower than release 1.1's.
+- The cluster has 30,915 own cells against release 1.1's 30,710: the
+  `quad_coord` feedthroughs into the slices are now padded once in the
+  spine, where release 1.1's slices carried 1,006 hold buffers each on
+  their input registers.
+- Release 1.2's run shared the machine for part of its time (Release 1.2),
+  so a clean timing of `make signoff` on a quiet machine is still to be
+  taken.
 - The slices' views hold one clock-to-output table an arc. Sign-off and the
   cluster's flow read the early view at FF and the late one at SS and TT, so
   hold at the slices' outputs at SS (15 to 17 ps) and setup at FF (7 to
