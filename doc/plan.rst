@@ -286,8 +286,8 @@ then M8 and M9, and is fed at a model of its bumps: VDD and VSS pads 16 um wide
 on a 100 um pitch each, interleaved, on M9.
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
-since their drops add: 1.0% to the slice, fed at its M6 pins, and 2.0% to the
-cluster. At the TT supply of 0.7 V that is 7 mV and 14 mV. SRAM power for the
+since their drops add: 1.3% to the slice, fed at its M6 pins, and 1.7% to the
+cluster. At the TT supply of 0.7 V that is 9.1 mV and 11.9 mV. SRAM power for the
 analysis is 2 mW per 128x64 macro and 4 mW per 64x256 macro, 12 mW a slice.
 
 Cluster grid
@@ -295,7 +295,7 @@ Cluster grid
 
 The workload draws 166.5 mW at TT (r08), so each rail carries about 240 mA,
 and each slice about 58 mA of it (40.4 mW). We size the grid for that current
-within 14 mV.
+within 11.9 mV.
 
 * Bumps. The pads form a checkerboard on a 50 um grid, so that like pads repeat
   every 100 um along rows and columns. The die holds 35 sites. The north-east
@@ -388,7 +388,7 @@ Budgets
      - 12,000 cycles, about 1,350 planned
      - bench figure ``bist_cycles``
    * - IR drop
-     - slice 1.0%, cluster 2.0%
+     - slice 1.3%, cluster 1.7%
      - signoff ``ir``
    * - SLVT
      - 28% of cells at each level

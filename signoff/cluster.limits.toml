@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000                  # twice the planned 14,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 2.0              # the cluster's share of the 3% limit; each slice has the other 1%
+ir_drop_pct = 1.7              # the cluster's share of the 3% limit; each slice has the other 1.3%
 
 [routing]
 top_layer = "M7"

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000                  # twice the planned 26,000 cells of one slice
 
 [limits]
-ir_drop_pct = 1.0              # the slice's share of the 3% limit; the cluster has the other 2%
+ir_drop_pct = 1.3              # the slice's share of the 3% limit; the cluster has the other 1.7%
 
 [routing]
 top_layer = "M6"

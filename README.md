@@ -38,14 +38,14 @@ eec2dbf (runs/r11).
 | clock, slice routed | 892.8 ps at SS | setup +8.24 ps, hold +2.53 ps (every mode and corner; release 1.1 +8.25 and +8.89) | sign-off, runs/r18 |
 | slice electrical | Liberty limits | 19 of 19 items; worst slew 273.2 ps at SS | sign-off, runs/r18 |
 | slice port skew | 44.6 ps | 34.8 ps at SS, 0 of 765 port registers over (release 1.1 39.1 ps) | sign-off, runs/r18 |
-| slice IR drop | 1.0% share of 3% | 0.903% (release 1.1 0.903%) | sign-off, runs/r18 |
+| slice IR drop | 1.3% share of 3% | 0.903% (release 1.1 0.903%) | sign-off, runs/r18 |
 | slice outline | 17,900 um2 | 17,898 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r18 |
 | slice power | lower than release 1.1 | 40.284 mW at TT, bench workload (release 1.1 40.374 mW; logic without the SRAMs 6.652 against 6.742 mW) | sign-off, runs/r18 |
 | sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` (29 and the record) | `make signoff`, runs/r18 |
 | clock, cluster routed | 892.8 ps at SS | setup +6.32 ps at SS; hold +3.80 ps at FF, +9.4 ps at TT, +16.2 ps at SS (every mode), on the slices' exact views, early at FF (release 1.1 +7.25 and +4.37) | sign-off, runs/r18 |
 | cluster electrical | Liberty limits | 19 of 19 items; worst slew 305.8 ps at SS (release 1.1 278.2 ps; Open) | sign-off, runs/r18 |
 | cluster port skew | 44.6 ps | 18.8 ps at SS (release 1.1 21.6 ps) | sign-off, runs/r18 |
-| cluster IR drop | 2% | 0.723% VDD, 0.747% VSS (release 1.1 0.662% and 0.634%; a miss, Open) | sign-off, runs/r18 |
+| cluster IR drop | 1.7% share of 3% | 0.723% VDD, 0.747% VSS (release 1.1 0.662% and 0.634%; a miss, Open) | sign-off, runs/r18 |
 | cluster DRC | no marker | drc 3 of 3, lvs 7 of 7 | sign-off, runs/r18 |
 | cluster outline | 94,000 um2 | 91,953 um2, pins and outline of release 1.1 (`lef_compare.py`) | sign-off `goals`, runs/r18 |
 | cluster power | lower than release 1.1 | 167.26 mW at TT, bench workload (release 1.1 167.56 mW) | sign-off, runs/r18 |
@@ -261,7 +261,7 @@ Known open items are listed under Open.
 ## Open
 
 - The cluster's IR drop is 0.723% (VDD) and 0.747% (VSS) against release
-  1.1's 0.662% and 0.634%, within the 2% limit but a miss against release
+  1.1's 0.662% and 0.634%, within the 1.7% limit but a miss against release
   1.2's "at or better" rule. Both worst points are the clock root's own
   cells at the spine's centre (`slice_clock_3` at 129.3, 166.6 um and the
   root's third wire buffer, a BUFx12f, at 116.6, 131.8 um; in release 1.1 a
