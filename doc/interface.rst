@@ -37,7 +37,7 @@ Clocks and resets
      - core reset, active low, asynchronous assertion; synchronized in the spine
    * - ``pclk``
      - in
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``; may stop between APB accesses, while the core domain keeps working
    * - ``presetn``
      - in
      - APB reset, active low; synchronized in the spine
@@ -49,7 +49,10 @@ slices, behind their reset registers, two edges later. So ``l1_req_valid`` and
 registers. Data outputs (``l1_req_line``, ``l1_req_mask``, ``l1_req_slot``,
 ``filt_data``) are only meaningful with their valid. After a core reset every
 slice is empty, its slot ring starts at slot 0, and a BIST run that was in
-progress is aborted. The SRAM contents are kept.
+progress is aborted. The SRAM contents are kept. L1 and the filter unit must be
+reset with ``rst_n``, so that lines and entries in flight at a core reset are
+dropped. The ring restarts at slot 0, so a line returned for a request made
+before the reset would otherwise fill a new slot.
 
 While ``presetn`` is low the core domain keeps running on its last
 configuration, and a load already handed to the core domain is completed there.
@@ -359,7 +362,8 @@ state). Accesses that need the core domain wait, as given below.
      - RW
      - staged load data; ``LOAD_DATAk`` is bits ``[32k +: 32]``
 
-Write-only registers read as zero. A write to ``BIST_CTRL`` with ``start``
+Write-only registers read as zero, and bits outside a register's fields read
+0. A write to ``BIST_CTRL`` with ``start``
 clear completes at once and does nothing. In the first ``pclk`` cycles after
 ``presetn`` rises an access can see a wait state. Macro numbers ``m``: 0 rate map of eye 0,
 1 rate map of eye 1, 2 descriptor table, 3 and 4 latency FIFO banks 0 and 1.
@@ -369,7 +373,10 @@ Load targets ``t``: 0 map of eye 0, 1 map of eye 1, 2 descriptor table.
 every slice in the mask: a map word from ``LOAD_DATA0``/``1`` (64 bits), or a
 descriptor from ``LOAD_DATA0`` to ``7`` (256 bits). The access waits
 (``apb_pready`` low) until every selected slice has written the word, then
-sets ``tables_valid`` for those slices and that target. Quads accepted at a
+sets ``tables_valid`` for those slices and that target. The write takes an
+input slot of each selected slice, so the access waits for as long as
+``l1_gnt`` or ``filt_ready`` hold that slice's pipeline. Waits of several
+thousand ``clk`` cycles occur under back-pressure. Quads accepted at a
 slice before the ``LOAD_CMD`` access starts read the old word; quads accepted
 after its ``apb_pready`` read the new one. For quads accepted in between the
 order is free, but every such quad reads either the old or the new word of
@@ -388,7 +395,8 @@ overwrites every table and the FIFO. Afterwards the slices start again from
 slot 0 with an empty FIFO, and the tables must be loaded again. From the
 ``BIST_CTRL`` write to ``bist_done`` takes at most 12,000 core cycles.
 
-**Errors.** These accesses complete with ``apb_pslverr`` and have no effect:
+**Errors.** These accesses complete without a wait state, with
+``apb_pslverr``, and have no effect:
 
 * ``LOAD_CMD`` or ``BIST_CTRL`` with ``start`` while ``core_reset`` is set, or
   while ``bist_busy`` is set;
@@ -402,9 +410,14 @@ stays set until the APB side has acknowledged it, however short the reset.
 ``LOAD_CMD`` or ``BIST_CTRL`` access completes with ``apb_pslverr``, a BIST
 run in progress ends with ``bist_aborted`` set and ``bist_busy`` clear, and
 ``tables_valid`` is kept. A load cut by the reset may have written some of its
-slices. Every core reset, the one at power-up included, leaves
-``STATUS.core_reset`` set for a few ``pclk`` cycles until the handshake
-completes, so software polls it low before a load or a BIST start. After each reset a side acts on the other's request only once it has
+slices. The result of an ended BIST run (``bist_done``, ``bist_aborted``,
+``BIST_FAIL``) is kept through a later core reset. Only ``presetn`` and the
+next start clear it. Every core reset leaves ``STATUS.core_reset`` set for a
+few ``pclk`` cycles until the handshake completes, so software polls it low
+before a load or a BIST start. At power-up this holds only if ``pclk`` runs
+before ``rst_n`` is released. If it does not, the APB side's acknowledge
+register may power up high and clear the core's flag before the APB side has
+seen it. Nothing is waiting at power-up, so only the status is lost. After each reset a side acts on the other's request only once it has
 seen that request low, so a reset of one side never starts a load or a run.
 
 **APB reset alone.** ``presetn`` clears every APB register (``tables_valid``
