@@ -75,7 +75,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=apb_errors",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=reset_races"
     ],
     "files": [
       "tb/tfe_bench_pkg.sv",

@@ -69,6 +69,8 @@ package tfe_bench_pkg;
   bit [3:0] filt_hold = '0;                // filt_ready low at these slices
   int gnt_off_every = 0;                   // all grants low for gnt_off_length cycles of every gnt_off_every
   int gnt_off_length = 0;
+  bit reset_quiets_models = 1'b0;          // no grant and no filt_ready from a rst_n fall to the next clk edge
+  bit offers_paused = 1'b0;                // drivers withdraw their quads, taken or not
   bit trace = 1'b0;
   bit measure_latency = 1'b0;
   bit expect_merged = 1'b0;

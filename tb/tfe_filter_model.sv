@@ -9,6 +9,7 @@ module tfe_filter_model
 );
 
   int stall_left [4] = '{default: 0};
+  bit reset_edge_due = 1'b0;               // rst_n fell and no clk edge has passed since
 
   initial filt_ready = '0;
 
@@ -41,6 +42,8 @@ module tfe_filter_model
       else
         filt_ready[s] = allow;
     end
+    if (reset_edge_due)
+      filt_ready = '0;
   end
 
   // TRANSFERS
@@ -64,9 +67,17 @@ module tfe_filter_model
         end
       end
     end
+    reset_edge_due = 1'b0;
   end
 
   // CORE RESET
+  always @(negedge rst_n) begin
+    if (reset_quiets_models) begin
+      reset_edge_due = 1'b1;
+      filt_ready = '0;
+    end
+  end
+
   always @(posedge rst_n) begin
     for (int s = 0; s < 4; s++)
       stall_left[s] = 0;

@@ -18,6 +18,7 @@ module tfe_l1_model
   } line_return_t;
 
   line_return_t returns [$];
+  bit reset_edge_due = 1'b0;               // rst_n fell and no clk edge has passed since
 
   initial gnt = '1;
 
@@ -26,6 +27,8 @@ module tfe_l1_model
     for (int b = 0; b < 8; b++)
       gnt[b] = $urandom_range(99) < gnt_percent;
     if (gnt_off_every > 0 && cycle % longint'(gnt_off_every) < longint'(gnt_off_length))
+      gnt = '0;
+    if (reset_edge_due)
       gnt = '0;
   end
 
@@ -62,9 +65,17 @@ module tfe_l1_model
       end
     end
     returns_pending = returns.size();
+    reset_edge_due = 1'b0;
   end
 
   // CORE RESET
+  always @(negedge rst_n) begin
+    if (reset_quiets_models) begin
+      reset_edge_due = 1'b1;
+      gnt = '0;
+    end
+  end
+
   always @(posedge rst_n) begin
     returns.delete();
     returns_pending = 0;

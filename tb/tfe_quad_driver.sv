@@ -49,7 +49,9 @@ module tfe_quad_driver
 
   // OFFERS
   always @(negedge clk) begin
-    if (!(valid && !taken)) begin
+    if (offers_paused) begin
+      valid = 1'b0;
+    end else if (!(valid && !taken)) begin
       automatic bit offer = 1'b0;
 
       if (next_index < offer_limit[SLICE] && next_index < stream[SLICE].size()) begin

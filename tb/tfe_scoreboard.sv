@@ -52,6 +52,7 @@ module tfe_scoreboard
 
   int     edges_in_reset = 0;
   int     edges_since_release = 100;
+  int     edges_since_fall = READY_RESET_EDGES;
   longint presented_at [8] = '{default: 0};
   logic   [7:0] held_valid = '0;
   logic   [271:0] held_line = '0;
@@ -199,6 +200,28 @@ module tfe_scoreboard
     end
   endfunction
 
+  // Lane data that fits the old table words of a quad that may only read the late ones
+  function automatic bit old_words_read(int s, logic [127:0] entry, accepted_quad_t quad, bit partner);
+    quad_record_t r = stream[s][quad.index];
+    line_list_t own = unique_lines(r, 1'b0);
+    line_list_t issued;
+
+    if (quad.versions != 2'b10)
+      return 1'b0;
+    if (!partner)
+      return entry == expected_entry(r, 1'b0, own, next_slot[s], entry[12:8] == 0 ? 0 : own.size());
+    issued = pair_lines[s];
+    foreach (own[k]) begin
+      bit present = 1'b0;
+      foreach (issued[i])
+        if (issued[i] == own[k])
+          present = 1'b1;
+      if (!present)
+        issued.push_back(own[k]);
+    end
+    return entry == expected_entry(r, 1'b0, issued, pair_base[s], issued.size());
+  endfunction
+
   // LANE DATA OF AN OPEN PAIR'S SECOND QUAD
   function automatic void check_partner(int s, logic [127:0] entry, accepted_quad_t quad);
     quad_record_t r = stream[s][quad.index];
@@ -240,6 +263,9 @@ module tfe_scoreboard
     if (chosen < 0) begin
       if (!have_expected)
         fail($sformatf("slice %0d quad %0d closes a pair but is not an eye-1 quad of at most 8 lines", s, quad.index));
+      else if (old_words_read(s, entry, quad, 1'b1))
+        fail($sformatf("slice %0d quad %0d (second of a pair), accepted at cycle %0d after its table word's load completed, read the old word",
+                       s, quad.index, quad.accepted));
       else
         fail($sformatf("slice %0d quad %0d (second of a pair) lane data: %s", s, quad.index, entry_difference(entry, first_expected)));
       return;
@@ -298,6 +324,9 @@ module tfe_scoreboard
     if (chosen < 0) begin
       if (!have_expected)
         fail($sformatf("slice %0d quad %0d has free_count 0 but cannot open a pair (eye %0d)", s, quad.index, record_view(r)));
+      else if (old_words_read(s, entry, quad, 1'b0))
+        fail($sformatf("slice %0d quad %0d, accepted at cycle %0d after its table word's load completed, read the old word",
+                       s, quad.index, quad.accepted));
       else
         fail($sformatf("slice %0d quad %0d lane data: %s", s, quad.index, entry_difference(entry, first_expected)));
       return;
@@ -351,7 +380,12 @@ module tfe_scoreboard
   endfunction
 
   // CYCLE CHECKS
+  always @(negedge rst_n)
+    edges_since_fall = 0;
+
   always @(posedge clk) begin
+    if (edges_since_fall < READY_RESET_EDGES)
+      edges_since_fall++;
     if (!rst_n) begin
       edges_in_reset++;
       edges_since_release = 0;
@@ -368,10 +402,12 @@ module tfe_scoreboard
 
   task automatic check_cycle();
     bit leaving_reset;
+    bit reset_in_flight;
 
     // Reset window
     leaving_reset = rst_n && edges_since_release <= RESET_EXIT_EDGES;
-    if ((leaving_reset || (!rst_n && edges_in_reset >= READY_RESET_EDGES)) && quad_ready != 0)
+    reset_in_flight = edges_since_fall < READY_RESET_EDGES;
+    if (((leaving_reset && !reset_in_flight) || (!rst_n && edges_in_reset >= READY_RESET_EDGES)) && quad_ready != 0)
       fail($sformatf("quad_ready %04b during core reset", quad_ready));
     if (leaving_reset || (!rst_n && edges_in_reset >= VALID_RESET_EDGES)) begin
       if (l1_req_valid != 0)
@@ -399,6 +435,10 @@ module tfe_scoreboard
 
         if (accepted_total[s] >= stream[s].size()) begin
           fail($sformatf("slice %0d accepted a quad the bench did not offer", s));
+        end else if (reset_in_flight) begin
+          // The slices reset at the third edge after rst_n falls, however short the pulse
+          if (trace)
+            note($sformatf("%0d slice %0d quad %0d lost to the core reset", cycle, s, accepted_total[s]));
         end else begin
           r = stream[s][accepted_total[s]];
           if (quad_coord[256*s +: 256] != record_coord(r) || quad_tile_x[6*s +: 6] != record_tile_x(r)
@@ -479,7 +519,7 @@ module tfe_scoreboard
         progress();
       end
     end
-    held_valid = rst_n ? l1_req_valid & ~l1_gnt : '0;
+    held_valid = rst_n && !reset_in_flight ? l1_req_valid & ~l1_gnt : '0;
     held_line = l1_req_line;
     held_mask = l1_req_mask;
     held_slot = l1_req_slot;
@@ -507,7 +547,7 @@ module tfe_scoreboard
         progress();
       end
     end
-    filt_held = rst_n ? filt_valid & ~filt_ready : '0;
+    filt_held = rst_n && !reset_in_flight ? filt_valid & ~filt_ready : '0;
     filt_held_data = filt_data;
 
     for (int s = 0; s < 4; s++) begin

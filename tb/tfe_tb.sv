@@ -1311,6 +1311,339 @@ module tfe_tb;
     join
   endtask
 
+  // RESET RACES
+  int case_size [4];
+
+  // Watches the ports from a rst_n fall on: nothing from before the reset may leave after it, and
+  // each slice's first lane data after it starts the ring at slot 0. With offers paused, the quads
+  // come back a given number of cycles after quad_ready has returned at every slice.
+  task automatic watch_reset_exit(int pulse, int resume_gap);
+    bit [3:0] taken_since = '0;
+    bit [3:0] entry_seen = '0;
+    int resume_at = -1;
+
+    for (int edge_count = 1; edge_count <= 400 && entry_seen != 4'hF && !finished; edge_count++) begin
+      @(posedge clk);
+      if (edge_count == READY_RESET_EDGES && quad_ready != 0)
+        fail($sformatf("reset pulse %0d: quad_ready %04b at the fourth clk edge after rst_n fell", pulse, quad_ready));
+
+      for (int s = 0; s < 4; s++) begin
+        if (edge_count >= VALID_RESET_EDGES && !taken_since[s]) begin
+          if (filt_valid[s])
+            fail($sformatf("reset pulse %0d: slice %0d presents lane data (slot_base %0d, free_count %0d) %0d edges after rst_n fell, before any quad was accepted after the reset",
+                           pulse, s, filt_data[128*s +: 8], filt_data[128*s + 8 +: 5], edge_count));
+          for (int b = 0; b < 8; b++)
+            if (l1_req_valid[b] && l1_req_mask[4*b + s])
+              fail($sformatf("reset pulse %0d: L1 bank %0d presents line %09h slot %0d of slice %0d %0d edges after rst_n fell, before any quad was accepted after the reset",
+                             pulse, b, l1_req_line[34*b +: 34], l1_req_slot[32*b + 8*s +: 8], s, edge_count));
+        end else if (taken_since[s] && !entry_seen[s] && filt_valid[s]) begin
+          entry_seen[s] = 1'b1;
+          if (filt_data[128*s +: 8] != 0)
+            fail($sformatf("reset pulse %0d: the first lane data of slice %0d after the reset has slot_base %0d (free_count %0d), expected slot 0",
+                           pulse, s, filt_data[128*s +: 8], filt_data[128*s + 8 +: 5]));
+        end
+        if (edge_count >= READY_RESET_EDGES && quad_valid[s] && quad_ready[s])
+          taken_since[s] = 1'b1;
+      end
+
+      if (offers_paused && resume_at < 0 && edge_count >= READY_RESET_EDGES && quad_ready == 4'hF)
+        resume_at = edge_count + resume_gap;
+      if (offers_paused && resume_at >= 0 && edge_count >= resume_at)
+        offers_paused = 1'b0;
+    end
+    offers_paused = 1'b0;
+    if ((taken_since & ~entry_seen) != 0)
+      fail($sformatf("reset pulse %0d: slices %04b took quads but gave no lane data within 400 cycles of the reset", pulse, taken_since & ~entry_seen));
+    if (taken_since != 4'hF)
+      fail($sformatf("reset pulse %0d: slices %04b took no quad within 400 cycles of the reset", pulse, ~taken_since));
+  endtask
+
+  // Offset and width in clock periods; a negative gap keeps the quads offered through the reset
+  task automatic short_reset_pulse(int pulse, real offset, real width, int resume_gap);
+    @(posedge clk);
+    #(offset * period_ns);
+    if (resume_gap >= 0)
+      offers_paused = 1'b1;
+    rst_n = 1'b0;
+    note($sformatf("reset pulse %0d at cycle %0d + %.2f for %.2f periods, %0d quads accepted", pulse, cycle, offset, width, accepted_sum()));
+    fork
+      begin
+        #(width * period_ns);
+        rst_n = 1'b1;
+      end
+      watch_reset_exit(pulse, resume_gap);
+    join
+  endtask
+
+  // Pulses that miss every rising edge, at several points of the traffic, and two that span one
+  // and two edges
+  task automatic short_core_resets();
+    real offset [10] = '{0.112, 0.112, 0.05, 0.45, 0.62, 0.3, 0.2, 0.7, 0.7, 0.55};
+    real width [10] = '{0.336, 0.336, 0.9, 0.4, 0.3, 0.1, 0.6, 0.2, 0.5, 1.6};
+    int resume_gap [10] = '{-1, 0, 4, -1, 2, 8, -1, 3, -1, 2};
+
+    for (int s = 0; s < 4; s++)
+      repeat (24)
+        for (int i = 0; i < case_size[s]; i++)
+          stream[s].push_back(stream[s][i]);
+    set_backpressure(100, 100, 0, 0, 4);
+    offer_mode = OFFER_RANDOM;
+    valid_percent = 85;
+    offer_all();
+
+    foreach (offset[i]) begin
+      wait_accepted(accepted_sum() + 150 + 40 * i);
+      short_reset_pulse(i, offset[i], width[i], resume_gap[i]);
+    end
+    wait_drained("after short core resets");
+    offer_mode = OFFER_ALWAYS;
+  endtask
+
+  // Both resets low, then released in one of three orders, presetn just before a falling pclk edge
+  // so that the first access has its setup edge at the first rising one
+  task automatic release_resets(int order, real delay);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    forget_apb_state();
+    repeat (4)
+      @(posedge pclk);
+    case (order)
+      0: begin
+        #(10.0 + delay - 5.0 * period_ns);
+        rst_n = 1'b1;
+        #(5.0 * period_ns);
+        presetn = 1'b1;
+      end
+      1: begin
+        #(delay);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+      end
+      default: begin
+        #(delay);
+        presetn = 1'b1;
+        fork
+          begin
+            #(5.0 * period_ns);
+            rst_n = 1'b1;
+          end
+        join_none
+      end
+    endcase
+  endtask
+
+  // Reads STATUS from the first pclk cycle after presetn until core_reset has read clear a few
+  // times; it may never read clear and then set again
+  task automatic poll_core_reset(string when, int reads_clear, output bit cleared);
+    logic [31:0] status;
+    string history = "";
+    bit error;
+    int clear_count = 0;
+
+    cleared = 1'b0;
+    for (int i = 0; i < 40 && clear_count < reads_clear && !finished; i++) begin
+      apb.read(ADDR_STATUS, status, error);
+      history = {history, status[STATUS_CORE_RESET] ? "1" : "0"};
+      if (error)
+        fail($sformatf("%s: STATUS read %0d answered pslverr", when, i));
+      if (status[STATUS_CORE_RESET] && cleared)
+        fail($sformatf("%s: STATUS.core_reset read %s, set again after it read clear", when, history));
+      if (!status[STATUS_CORE_RESET]) begin
+        cleared = 1'b1;
+        clear_count++;
+      end
+    end
+    if (!cleared)
+      fail($sformatf("%s: STATUS.core_reset never read clear", when));
+    note($sformatf("%s: STATUS.core_reset read %s", when, history));
+  endtask
+
+  task automatic bring_up_start(string when);
+    longint done_at;
+    logic [31:0] status;
+    bit cleared;
+    bit error;
+
+    poll_core_reset(when, 1, cleared);
+    apb.write(ADDR_BIST_CTRL, 32'h1, error);
+    if (error)
+      fail($sformatf("%s: BIST_CTRL start right after STATUS.core_reset read clear answered pslverr", when));
+    tables_valid_model = '0;
+    bist_flags_model = 3'b001;
+    for (int s = 0; s < 4; s++)
+      ring_restart[s] = 1'b1;
+    read_status(status);
+    if (status[3:0] != 4'b0010)
+      fail($sformatf("%s: STATUS %08h after the BIST start, expected bist_busy alone", when, status));
+    wait_bist_done(done_at, status);
+    if (status[3:0] != 4'b0100)
+      fail($sformatf("%s: STATUS %08h after the BIST run, expected bist_done alone", when, status));
+    apb.expect_read(ADDR_BIST_FAIL, 32'h0, '1);
+  endtask
+
+  task automatic status_after_reset_release();
+    string order_name [3] = '{"rst_n 5 cycles before presetn", "rst_n with presetn", "presetn 5 cycles before rst_n"};
+    real delay [2] = '{0.7, 4.3};
+    bit cleared;
+
+    for (int order = 0; order < 3; order++) begin
+      foreach (delay[k]) begin
+        release_resets(order, delay[k]);
+        poll_core_reset($sformatf("%s, presetn %.1f ns after pclk", order_name[order], delay[k]), 6, cleared);
+        wait (rst_n);
+        release_resets(order, delay[k]);
+        bring_up_start($sformatf("bring-up with %s, presetn %.1f ns after pclk", order_name[order], delay[k]));
+      end
+    end
+    load_tables(tables);
+  endtask
+
+  function automatic load_record_t table_word(load_record_t list [$], int target, int address);
+    foreach (list[i])
+      if (int'(load_target(list[i])) == target && int'(load_address(list[i])) == address)
+        return list[i];
+    fail($sformatf("load case has no word %0d of table %0d", address, target));
+    return '0;
+  endfunction
+
+  // Word A is taken by the core and waits for input slots behind held lane data when presetn drops
+  // the access; word B follows at once. Descriptor 63 stands in for descriptor 9, whose old and late
+  // words give the quads' two precomputed versions, so A is the old word and B the late one.
+  task automatic load_after_apb_reset();
+    load_record_t word_a = table_word(tables, 2, 9);
+    load_record_t word_b = table_word(tables2, 2, 9);
+    int held_until;
+    bit error;
+
+    word_a[271:268] = 4'hF;
+    word_a[265:259] = 7'd63;
+    word_b[271:268] = 4'hF;
+    word_b[265:259] = 7'd63;
+    load_word(word_a, 1'b0, error);
+    if (error)
+      fail("LOAD_CMD of descriptor 63 at idle answered pslverr");
+
+    for (int s = 0; s < 4; s++) begin
+      held_until = stream[s].size() + 5 * case_size[s];
+      repeat (8)
+        for (int i = 0; i < case_size[s]; i++) begin
+          quad_record_t record = stream[s][i];
+          if (record_desc(record) == 6'd9)
+            record[1448:1443] = 6'd63;
+          stream[s].push_back(record);
+        end
+      offer_up_to(s, held_until);
+    end
+    set_backpressure(100, 100, 0, 0, 4);
+    offer_mode = OFFER_ALWAYS;
+
+    fork
+      begin
+        filt_block = 1'b1;
+        wait_cycles(3000);
+        filt_block = 1'b0;
+      end
+      begin
+        wait_input_stopped(60);
+        for (int s = 0; s < 4; s++)
+          if (!quad_valid[s] || quad_ready[s])
+            fail($sformatf("slice %0d is not held by its lane data before the load of word A", s));
+        for (int k = 0; k < 8; k++)
+          load_data_known[k] = 1'b0;
+        fork
+          load_word(word_a, 1'b0, error);
+          begin
+            @(posedge pclk iff (apb_psel && !apb_penable && apb_paddr == ADDR_LOAD_CMD));
+            wait_cycles(120);
+            @(negedge pclk);
+            #1.3;
+            presetn = 1'b0;
+            #30.0;
+            presetn = 1'b1;
+          end
+        join
+        if (!apb.dropped)
+          fail("LOAD_CMD of word A was not cut by presetn");
+        wait (presetn);
+        forget_apb_state();
+
+        // The first accesses after presetn may see a wait state
+        for (int k = 0; k < 8; k++) begin
+          apb.write(ADDR_LOAD_DATA + 12'(4*k), load_data(word_b)[32*k +: 32], error);
+          if (error)
+            fail($sformatf("LOAD_DATA%0d write after the APB reset answered pslverr", k));
+          load_data_shadow[k] = load_data(word_b)[32*k +: 32];
+        end
+        load_word(word_b, 1'b1, error);
+        if (error || apb.dropped)
+          fail($sformatf("LOAD_CMD of word B after the APB reset: pslverr %0d, dropped %0d", error, apb.dropped));
+        note($sformatf("word B of descriptor 63 written from cycle %0d to %0d", apb.access_start, apb.access_end));
+      end
+    join
+    expect_status("after the load that followed the APB reset");
+    offer_all();
+    wait_drained("after the load that followed the APB reset");
+  endtask
+
+  // The second start waits for the run that the core took before presetn, then runs itself
+  task automatic bist_after_apb_reset();
+    longint started;
+    longint done_at;
+    logic [31:0] status;
+    bit error;
+
+    start_bist(started);
+    changed = '{default: '{default: '{default: 1'b0}}};
+    wait_cycles(200);
+    @(negedge pclk);
+    #2.9;
+    presetn = 1'b0;
+    #30.0;
+    presetn = 1'b1;
+    forget_apb_state();
+
+    apb.write(ADDR_BIST_CTRL, 32'h1, error);
+    if (error)
+      fail("BIST_CTRL start after an APB reset during a run answered pslverr");
+    if (apb.access_end < started + longint'(MARCH_CYCLES))
+      fail($sformatf("BIST_CTRL start after an APB reset completed %0d cycles after the first start, before that run could end",
+                     apb.access_end - started));
+    tables_valid_model = '0;
+    bist_flags_model = 3'b001;
+    for (int s = 0; s < 4; s++)
+      ring_restart[s] = 1'b1;
+    wait_bist_done(done_at, status);
+    if (status[3:1] != 3'b010)
+      fail($sformatf("STATUS %08h after the BIST run that followed an APB reset", status));
+    if (done_at < started + 2 * longint'(MARCH_CYCLES))
+      fail($sformatf("two BIST runs ended %0d cycles after the first start", done_at - started));
+    apb.expect_read(ADDR_BIST_FAIL, 32'h0, '1);
+    load_tables(tables);
+  endtask
+
+  task automatic run_reset_races();
+    string part = "all";
+
+    void'($value$plusargs("part=%s", part));
+    if (part != "all" && part != "short_pulse" && part != "status_after_apb_reset" && part != "load_after_apb_reset")
+      fail($sformatf("unknown part %s", part));
+    prepare("load");
+    for (int s = 0; s < 4; s++)
+      case_size[s] = stream[s].size();
+    reset_quiets_models = 1'b1;
+
+    if (part == "all" || part == "short_pulse")
+      short_core_resets();
+    if (part == "all" || part == "status_after_apb_reset")
+      status_after_reset_release();
+    if (part == "all" || part == "load_after_apb_reset") begin
+      load_after_apb_reset();
+      bist_after_apb_reset();
+    end
+  endtask
+
   // RUN SELECTION
   initial begin
     automatic string test = "workload";
@@ -1330,6 +1663,7 @@ module tfe_tb;
       "bist_fault":   run_bist_fault();
       "apb_errors":   run_apb_errors();
       "random":       run_random();
+      "reset_races":  run_reset_races();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
