@@ -42,17 +42,20 @@ Clocks and resets
      - in
      - APB reset, active low; synchronized in the spine
 
-The spine resets at the first ``clk`` edge after ``rst_n`` falls and the
-slices, behind their reset registers, two edges later. So ``l1_req_valid`` and
-``filt_valid`` are low from the first edge after ``rst_n`` falls, and
-``quad_ready`` from the third, until the reset has ended and passed the same
-registers. Data outputs (``l1_req_line``, ``l1_req_mask``, ``l1_req_slot``,
-``filt_data``) are only meaningful with their valid. After a core reset every
-slice is empty, its slot ring starts at slot 0, and a BIST run that was in
-progress is aborted. The SRAM contents are kept. L1 and the filter unit must be
-reset with ``rst_n``, so that lines and entries in flight at a core reset are
-dropped. The ring restarts at slot 0, so a line returned for a request made
-before the reset would otherwise fill a new slot.
+The spine is reset at every ``clk`` edge from the first after ``rst_n`` falls
+to the fourth after it rises. The slices, behind their two reset registers,
+are reset from the third edge after the fall to the same fourth edge after the
+rise. A pulse may fall and rise between two edges, and the next edge then
+counts as the first after both. So ``l1_req_valid`` and ``filt_valid`` are low
+from the first edge after ``rst_n`` falls, ``quad_ready`` is low from the third,
+and ``quad_ready`` rises again at the fifth edge after ``rst_n`` rises. Data
+outputs (``l1_req_line``, ``l1_req_mask``, ``l1_req_slot``, ``filt_data``) are
+only meaningful with their valid. After a core reset every slice is empty, its
+slot ring starts at slot 0, and a BIST run that was in progress is aborted. The
+SRAM contents are kept. L1 and the filter unit must be reset with ``rst_n``, so
+that lines and entries in flight at a core reset are dropped. The ring restarts
+at slot 0, so a line returned for a request made before the reset would
+otherwise fill a new slot.
 
 While ``presetn`` is low the core domain keeps running on its last
 configuration, and a load already handed to the core domain is completed there.

@@ -49,6 +49,7 @@ module tfe_cluster
   localparam int SPINE_CHAINS = SPINE_CLK_CHAINS + SPINE_PCLK_CHAINS;
 
   logic                                  core_reset_n;
+  logic                                  core_reset_early_n;
   logic                                  apb_reset_n;
   logic                                  core_reset_root_n;
   logic [SLICES-1:0]                     slice_reset_n;
@@ -92,25 +93,31 @@ module tfe_cluster
   logic                                  core_reset_ack;
 
   // RESET SYNCHRONIZERS
-  reset_sync u_reset_sync_core (
-    .clk      (clk),
-    .rst_in_n (rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_reset_n)
+  // The spine takes the fourth stage of the core synchronizer and the slices' reset tree the
+  // second, so that even a pulse that no clock edge sees holds the spine in reset until the
+  // slices' outputs are in their reset state, and both leave reset at the same edge.
+  reset_sync #(
+    .STAGES(4)
+  ) u_reset_sync_core (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_early_n(core_reset_early_n),
+    .rst_out_n  (core_reset_n)
   );
 
   reset_sync u_reset_sync_apb (
-    .clk      (pclk),
-    .rst_in_n (presetn),
-    .test_mode(test_mode),
-    .rst_out_n(apb_reset_n)
+    .clk        (pclk),
+    .rst_in_n   (presetn),
+    .test_mode  (test_mode),
+    .rst_early_n(),
+    .rst_out_n  (apb_reset_n)
   );
 
   // SLICE RESET TREE
-  // Two register levels carry the core reset out to the slices, the second placed at each
-  // slice, so the slices leave reset two cycles after the spine.
+  // Two register levels carry the core reset out to the slices, the second placed at each slice.
   always_ff @(posedge clk) begin
-    core_reset_root_n <= core_reset_n;
+    core_reset_root_n <= core_reset_early_n;
   end
 
   always_ff @(posedge clk) begin

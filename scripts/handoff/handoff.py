@@ -198,6 +198,7 @@ def test_description(args, slice_netlist):
             "reset_synchronizers": "bypassed by test_mode, so rst_n and presetn reach the flops directly",
             "clock_gates": "follow their functional enables, since scan_en is their test enable",
             "not_on_chains": ["u_reset_sync_core.stage[0]", "u_reset_sync_core.stage[1]",
+                              "u_reset_sync_core.stage[2]", "u_reset_sync_core.stage[3]",
                               "u_reset_sync_apb.stage[0]", "u_reset_sync_apb.stage[1]"],
             "macros": "not on the chains; their read data is not set by shifting",
         },
