@@ -85,9 +85,11 @@ module apb_registers
   logic                               fail_clk;
 
   // CROSSINGS FROM CLK
+  // The core reset flag's synchronizer keeps running through an APB reset, so that STATUS shows
+  // the flag from the first access after presetn.
   sync_cell u_core_reset_sync (
     .clk     (pclk),
-    .rst_n   (presetn),
+    .rst_n   (1'b1),
     .data_in (core_reset_flag),
     .data_out(core_reset)
   );
