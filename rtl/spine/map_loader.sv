@@ -43,6 +43,7 @@ module map_loader
   logic                 last_beat;
   logic [SLICES-1:0]    done_seen;      // spine end of the load_done links
   logic [SLICES-1:0]    pending;
+  logic                 request_dropped;  // the request fell after the take
 
   logic                 command_clk;
   logic                 bus_clk;
@@ -82,7 +83,9 @@ module map_loader
   // SEQUENCE
   // The request must still be up three cycles after the take. An APB reset clears the
   // command registers on the same pclk edge that drops the request, and the check throws
-  // away a copy that may have been taken while they changed.
+  // away a copy that may have been taken while they changed. A request that falls later
+  // belongs to an APB side that has been reset: the load is finished without an acknowledge,
+  // which the next command would take as its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= LOAD_IDLE;
@@ -90,9 +93,16 @@ module map_loader
       beat <= 2'd0;
       pending <= '0;
       done_seen <= '0;
+      request_dropped <= 1'b0;
       command_ack <= 1'b0;
     end else begin
       done_seen <= load_done;
+
+      if (state == LOAD_CHECK) begin
+        request_dropped <= 1'b0;
+      end else if (!request_active) begin
+        request_dropped <= 1'b1;
+      end
 
       case (state)
         LOAD_IDLE: begin
@@ -123,8 +133,12 @@ module map_loader
         LOAD_WAIT: begin
           pending <= pending & ~done_seen;
           if ((pending & ~done_seen) == '0) begin
-            state <= LOAD_ACK;
-            command_ack <= 1'b1;
+            if (request_dropped) begin
+              state <= LOAD_IDLE;
+            end else begin
+              state <= LOAD_ACK;
+              command_ack <= 1'b1;
+            end
           end
         end
 
