@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat ECO on the routed cluster: threshold swaps for hold at the slice edges and for slew (flat_eco.tcl).
+"""Flat ECO on the routed cluster: threshold swaps for hold at the slice edges, for slew and, on the clock, for
+setup (flat_eco.tcl).
 
 The cluster's routed database is extracted and written as a netlist, then timed flat with the slice's routed
 netlist and SPEF in every slice instance: hold at FF, slew and setup at SS, func mode. The swaps are written
@@ -56,6 +57,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--hold-margin", type=float, default=0.003, help="ns")
     parser.add_argument("--slew-margin", type=float, default=0.04, help="share of the 320 ps limit")
+    parser.add_argument("--setup-margin", type=float, default=0.002, help="ns, for the clock-skew rounds")
+    parser.add_argument("--skew-rounds", type=int, default=6)
     args = parser.parse_args()
 
     results = Path(args.results).resolve()
@@ -97,6 +100,27 @@ def main():
                 FLAT_ECO_OUT=str(swaps), FLAT_ECO_REPORT=str(work / "setup.rpt"))
     text = run_sta("slew", work, slow)
     setup = float(re.search(r"^FLAT_ECO setup after: (\S+)$", text, re.M).group(1))
+
+    # SETUP BY CLOCK SKEW AT SS, THEN BOTH CORNERS AFRESH
+    # Each round is a session of its own on the swaps so far, because slacks read after replace_cell in one
+    # session can be stale. Hold at FF and setup at SS are then judged in fresh sessions on the whole list.
+    for round_number in range(1, args.skew_rounds + 1):
+        if setup >= args.setup_margin:
+            break
+        listed = work / f"skew_swaps_{round_number}.txt"
+        text = run_sta(f"skew{round_number}", work, dict(slow, FLAT_ECO_ROLE="skew", FLAT_ECO_APPLY=str(swaps),
+                                                          FLAT_ECO_OUT=str(listed),
+                                                          FLAT_ECO_SETUP_MARGIN=str(args.setup_margin)))
+        swaps.write_text(listed.read_text())
+        text = run_sta(f"setup{round_number}", work, dict(slow, FLAT_ECO_ROLE="check_setup", FLAT_ECO_APPLY=str(swaps),
+                                                          FLAT_ECO_OUT=str(work / "unused.txt"),
+                                                          FLAT_ECO_REPORT=str(work / "setup.rpt")))
+        setup = float(re.search(r"^FLAT_ECO setup after: (\S+)$", text, re.M).group(1))
+    if swaps.read_text() != hold_swaps.read_text():
+        text = run_sta("hold_check", work, dict(fast, FLAT_ECO_ROLE="check_hold", FLAT_ECO_APPLY=str(swaps),
+                                                FLAT_ECO_OUT=str(work / "unused.txt"),
+                                                FLAT_ECO_REPORT=str(work / "hold_check.rpt")))
+        hold = float(re.search(r"^FLAT_ECO hold after: (\S+)$", text, re.M).group(1))
 
     # OpenSTA names an instance as written in the netlist; the database escapes the brackets in its names.
     lines = [line.split() for line in swaps.read_text().splitlines() if line.strip()]

@@ -122,8 +122,90 @@ proc clock_cell_above {clock_pin} {
     return ""
 }
 
+# The first spine buffer above a register's clock pin that has a slower flavour (SLVT to LVT, LVT to RVT) and
+# that no other swap has touched.
+proc slower_name {master} {
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
+        return $slower
+    }
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+        return $slower
+    }
+    return ""
+}
+proc clock_buffer_to_slow {clock_pin} {
+    global swaps
+    set pin $clock_pin
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set driver $candidate
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {[string first / $name] >= 0} {
+            return ""
+        }
+        set master [lindex [split [get_full_name [get_lib_cells -of_objects [get_cells $name]]] /] end]
+        if {![regexp {^(BUF|ICG)} $master]} {
+            return ""
+        }
+        if {[regexp {^BUF} $master] && ![dict exists $swaps $name] && [slower_name $master] ne ""} {
+            return $name
+        }
+        set input [get_pins -quiet $name/A]
+        if {$input eq ""} {
+            set input [get_pins -quiet $name/CLK]
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set pin $input
+    }
+    return ""
+}
+
 set swap_file $::env(FLAT_ECO_OUT)
-if {$::env(FLAT_ECO_ROLE) eq "hold"} {
+if {$::env(FLAT_ECO_ROLE) eq "skew"} {
+    # SETUP BY CLOCK SKEW
+    # Setup endpoints in the spine whose data paths are already SLVT: the nearest clock buffer above the
+    # capture register that has a slower flavour is swapped to it, which delays that register's clock.
+    # One round a session, since the sessions that follow judge setup and hold afresh.
+    set margin $::env(FLAT_ECO_SETUP_MARGIN)
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+    set chosen {}
+    foreach path $paths {
+        set endpoint [get_full_name [$path pin]]
+        set register [join [lrange [split $endpoint /] 0 end-1] /]
+        if {[string first / $register] >= 0} {
+            continue
+        }
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set cell [clock_buffer_to_slow $clock_pin]
+        if {$cell ne "" && $cell ni $chosen} {
+            lappend chosen $cell
+        }
+    }
+    foreach cell $chosen {
+        set master [lindex [split [get_full_name [get_lib_cells -of_objects [get_cells $cell]]] /] end]
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */[slower_name $master]] 0]
+        dict set swaps $cell [slower_name $master]
+        puts "FLAT_ECO skew $cell $master to [slower_name $master]"
+    }
+    puts [format "FLAT_ECO skew round: %d endpoints under %.4f, %d clock buffers slower" \
+        [llength $paths] $margin [llength $chosen]]
+} elseif {$::env(FLAT_ECO_ROLE) eq "check_hold"} {
+    puts [format "FLAT_ECO hold after: %.4f" [worst_slack -min]]
+    report_checks -path_delay min -group_path_count 5 -digits 4 -format full_clock_expanded > $::env(FLAT_ECO_REPORT)
+} elseif {$::env(FLAT_ECO_ROLE) eq "check_setup"} {
+    puts [format "FLAT_ECO setup after: %.4f" [worst_slack -max]]
+    report_checks -path_delay max -group_path_count 5 -digits 4 -format full_clock_expanded > $::env(FLAT_ECO_REPORT)
+} elseif {$::env(FLAT_ECO_ROLE) eq "hold"} {
     set margin $::env(FLAT_ECO_HOLD_MARGIN)
     puts [format "FLAT_ECO hold before: %.4f" [worst_slack -min]]
     for {set round 1} {$round <= 6} {incr round} {
