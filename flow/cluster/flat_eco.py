@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--slew-margin", type=float, default=0.04, help="share of the 320 ps limit")
     parser.add_argument("--setup-margin", type=float, default=0.002, help="ns, for the clock-skew rounds")
     parser.add_argument("--skew-rounds", type=int, default=6)
+    parser.add_argument("--clock-slew", type=float, default=0.060, help="ns at TT, the clock pins' limit")
+    parser.add_argument("--clock-slew-margin", type=float, default=0.01, help="share of the clock slew limit")
     args = parser.parse_args()
 
     results = Path(args.results).resolve()
@@ -101,6 +103,20 @@ def main():
     text = run_sta("slew", work, slow)
     setup = float(re.search(r"^FLAT_ECO setup after: (\S+)$", text, re.M).group(1))
 
+    # CLOCK SLEW AT TT
+    typical = dict(base, FLAT_LIBERTY=" ".join(str(p) for p in libraries("TT")),
+                   FLAT_BLOCKS=f"{{u_slice?}} {{{views / 'tfe_slice_typical.spef'}}}",
+                   SIGNOFF_CORNER="TT", SIGNOFF_ROLE="typical", FLAT_ECO_CLOCK_SLEW=str(args.clock_slew),
+                   FLAT_ECO_CLOCK_SLEW_MARGIN=str(args.clock_slew_margin),
+                   FLAT_ECO_OUT=str(work / "unused.txt"))
+    run_sta("clock_slew", work, dict(typical, FLAT_ECO_ROLE="clock_slew", FLAT_ECO_APPLY=str(swaps),
+                                     FLAT_ECO_OUT=str(swaps)))
+    if swaps.read_text() != hold_swaps.read_text():
+        text = run_sta("setup0", work, dict(slow, FLAT_ECO_ROLE="check_setup", FLAT_ECO_APPLY=str(swaps),
+                                            FLAT_ECO_OUT=str(work / "unused.txt"),
+                                            FLAT_ECO_REPORT=str(work / "setup.rpt")))
+        setup = float(re.search(r"^FLAT_ECO setup after: (\S+)$", text, re.M).group(1))
+
     # SETUP BY CLOCK SKEW AT SS, THEN BOTH CORNERS AFRESH
     # Each round is a session of its own on the swaps so far, because slacks read after replace_cell in one
     # session can be stale. Hold at FF and setup at SS are then judged in fresh sessions on the whole list.
@@ -121,6 +137,8 @@ def main():
                                                 FLAT_ECO_OUT=str(work / "unused.txt"),
                                                 FLAT_ECO_REPORT=str(work / "hold_check.rpt")))
         hold = float(re.search(r"^FLAT_ECO hold after: (\S+)$", text, re.M).group(1))
+    text = run_sta("clock_slew_check", work, dict(typical, FLAT_ECO_ROLE="check_clock_slew", FLAT_ECO_APPLY=str(swaps)))
+    clock_over = int(re.search(r"^FLAT_ECO clock slew pins over after: (\d+)$", text, re.M).group(1))
 
     # OpenSTA names an instance as written in the netlist; the database escapes the brackets in its names.
     lines = [line.split() for line in swaps.read_text().splitlines() if line.strip()]
@@ -130,8 +148,9 @@ def main():
         "".join(f"{name.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} {master}\n"
                 for name, master in lines))
     count = len(lines)
-    print(f"flat_eco: {count} swaps; flat hold at FF {hold * 1000:+.1f} ps, setup at SS {setup * 1000:+.1f} ps")
-    if hold < 0 or setup < 0:
+    print(f"flat_eco: {count} swaps; flat hold at FF {hold * 1000:+.1f} ps, setup at SS {setup * 1000:+.1f} ps, "
+          f"{clock_over} clock pins over {args.clock_slew * 1000:.0f} ps at TT")
+    if hold < 0 or setup < 0 or clock_over:
         sys.exit("flat_eco: FAIL, slack left below zero")
 
 

@@ -6,6 +6,10 @@
 #                capture register that is not yet SLVT swapped to SLVT, a round at a time.
 #   slow corner: the swaps of the fast corner are applied; every spine pin whose slew is within
 #                FLAT_ECO_SLEW_MARGIN of its limit gets its driver swapped to SLVT; setup is reported.
+#   typical corner: every register clock pin over the clock slew limit, less its margin, gets its spine driver
+#                swapped to SLVT.
+#   setup rounds at the slow corner delay the clock of failing capture registers (role skew), and fresh
+#                sessions judge the whole list (roles check_setup, check_hold, check_clock_slew).
 # The flavours share one layout, so route_eco_swap.py applies the list to the routed database unchanged.
 proc give_up {message} {
     puts "FLAT_ECO ERROR $message"
@@ -199,6 +203,47 @@ if {$::env(FLAT_ECO_ROLE) eq "skew"} {
     }
     puts [format "FLAT_ECO skew round: %d endpoints under %.4f, %d clock buffers slower" \
         [llength $paths] $margin [llength $chosen]]
+} elseif {$::env(FLAT_ECO_ROLE) eq "clock_slew"} {
+    # CLOCK SLEW AT TT
+    # A register clock pin over the clock slew limit, less the margin, gets the spine buffer that drives it
+    # swapped to SLVT. A port-skew swap to a slower flavour can leave a long leaf net over the limit.
+    set limit [expr {$::env(FLAT_ECO_CLOCK_SLEW) * (1.0 - $::env(FLAT_ECO_CLOCK_SLEW_MARGIN))}]
+    set chosen {}
+    set listed 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} {
+            continue
+        }
+        incr listed
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set driver $candidate
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        if {[string first / $inst] < 0 && $inst ni $chosen} {
+            lappend chosen $inst
+        }
+        puts [format "FLAT_ECO clock slew %s %.4f driven by %s" [get_full_name $pin] $slew $inst]
+    }
+    set made 0
+    foreach inst $chosen {
+        incr made [swap $inst]
+    }
+    puts "FLAT_ECO clock slew pins over: $listed, $made drivers to SLVT"
+} elseif {$::env(FLAT_ECO_ROLE) eq "check_clock_slew"} {
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $::env(FLAT_ECO_CLOCK_SLEW)} {
+            incr over
+            puts [format "FLAT_ECO clock slew over %s %.4f" [get_full_name $pin] $slew]
+        }
+    }
+    puts "FLAT_ECO clock slew pins over after: $over"
 } elseif {$::env(FLAT_ECO_ROLE) eq "check_hold"} {
     puts [format "FLAT_ECO hold after: %.4f" [worst_slack -min]]
     report_checks -path_delay min -group_path_count 5 -digits 4 -format full_clock_expanded > $::env(FLAT_ECO_REPORT)
