@@ -297,3 +297,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 5,325
      - ``r18_cluster_hold.rst``
+   * - r19
+     - cluster
+     - spine reset fixes, scratch build of c9e7b3f: 741 hold buffers at the tree, 1,227 hold endpoints at global route; flat ECO failed at flat setup -13.1 ps (``l1_gnt[5]`` to bank 5's output registers)
+     - -17.2 (routed, flow)
+     - -151.6 (flow)
+     - +2.5 flat
+     - 0
+     - 0
+     -
+     - ``r19_reset_fixes.rst``
+   * - r19
+     - cluster
+     - the same database after the flat ECO's setup rounds (84655be): sign-off failed only clocks, one clock pin at 69.987 ps at TT (limit 60)
+     - +2.28
+     - 0
+     - +3.47; +2.5 flat
+     - 0
+     - 0
+     - 5,409
+     - ``r19_reset_fixes.rst``

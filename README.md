@@ -16,7 +16,13 @@ The final cluster of release 1.2 (runs/r18): four slices, left R0 and right
 MY, around the spine (`make -C flow cluster-routed-image`). The slice's
 routed layout is in `doc/slice_routed.png`.
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 (commit
+**Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is not yet.**
+Main holds release 1.3's content: three reset fixes in the spine (the
+interface specification gives the reset edges under Clocks and resets), the
+bench run `reset_races` that shows them, and two new rounds in the
+cluster's flat ECO (runs/r19). No `make signoff` has yet completed on this
+content, so main is not signed off, and the figures below are release
+1.2's. Release 1.2 (commit
 0660743, runs/r18) is one uninterrupted `make signoff` from an empty build
 folder, 12:48 to 16:18 UTC (3 h 30 min) on the 15-core machine of
 release 1.1's run (5 h 11 min): SIGNOFF PASS at the slice (28 checks) and
@@ -131,11 +137,16 @@ Changes since the freeze:
 | de28eb3 | the fault package of the macro models finds macros in a flattened gate-level netlist | gate-level `bist_fault` read `BIST_FAIL` as 0 on both netlists |
 | 009b5f0 | `line_merge` reads element-then-bit selects of its packed registers through unpacked copies | the four-state reset simulation stopped, since Icarus refuses those selects |
 | 1ff1132 | the spine's lane-data head gates and the crossbar's bank output and skid gates open on registered terms; `filt_ready` and `l1_gnt` select the data behind them | r08 sign-off: worst setup path -17.9 ps at SS into the enable of `u_lane_output.g_slice[3].u_queue.u_head_gate` from `filt_ready[3]` |
+| 11dffbb | the core reset synchronizer has four stages: the slices' reset tree takes the second, the spine's units and the core reset flag the fourth | bench `reset_races`, case `short_pulse`, at 1cc3bdd: lane data from before a `rst_n` pulse that no edge saw left on `filt_` |
+| cdda780 | the APB side's synchronizer of the core reset flag is not reset by `presetn` | bench `reset_races`, case `status_after_apb_reset`: `STATUS.core_reset` read 0 and then 1 after `presetn` |
+| c9e7b3f | the map loader finishes a load whose request fell after the take without an acknowledge | bench `reset_races`, case `load_after_apb_reset`: a `LOAD_CMD` after an APB reset completed on the acknowledge of the load taken before it |
 
 The first two do not change the logic. Since r10 both
 levels are synthesized from the RTL after all three. The
 third changes no port behaviour, depth or latency; its second reading is
-row R2-7 of `doc/design_review.rst`.
+row R2-7 of `doc/design_review.rst`. The last three change only the spine
+and are for release 1.3; the reset edges they give are in the interface
+specification (Clocks and resets).
 
 ## Release 1.2
 
@@ -260,6 +271,13 @@ Known open items are listed under Open.
 
 ## Open
 
+- Release 1.3 is not signed off. The cluster laid out again with the
+  spine's reset fixes missed flat setup by 13.1 ps. With the flat ECO's new
+  setup rounds its sign-off failed only one clock pin's slew at TT
+  (69.987 ps against 60), left by a port-skew swap to RVT. The flat ECO
+  now treats both (runs/r19), but no build has yet run sign-off after the
+  second of these rounds, and no `make signoff` has completed on this
+  content. Release 1.2's figures stand in the table above until one has.
 - The cluster's IR drop is 0.723% (VDD) and 0.747% (VSS) against release
   1.1's 0.662% and 0.634%, within the 1.7% limit but a miss against release
   1.2's "at or better" rule. Both worst points are the clock root's own
