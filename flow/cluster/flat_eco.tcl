@@ -6,8 +6,8 @@
 #                capture register that is not yet SLVT swapped to SLVT, a round at a time.
 #   slow corner: the swaps of the fast corner are applied; every spine pin whose slew is within
 #                FLAT_ECO_SLEW_MARGIN of its limit gets its driver swapped to SLVT; setup is reported.
-#   typical corner: every register clock pin over the clock slew limit, less its margin, gets its spine driver
-#                swapped to SLVT.
+#   typical corner: every spine register clock pin over the clock slew limit, less its margin, gets its driver
+#                swapped to SLVT. The slices' pins, their macros' among them, are signed off with the slice.
 #   setup rounds at the slow corner delay the clock of failing capture registers (role skew), and fresh
 #                sessions judge the whole list (roles check_setup, check_hold, check_clock_slew).
 # The flavours share one layout, so route_eco_swap.py applies the list to the routed database unchanged.
@@ -211,6 +211,9 @@ if {$::env(FLAT_ECO_ROLE) eq "skew"} {
     set chosen {}
     set listed 0
     foreach pin [all_registers -clock_pins] {
+        if {[string first / [join [lrange [split [get_full_name $pin] /] 0 end-1] /]] >= 0} {
+            continue
+        }
         set slew [get_property $pin slew_max]
         if {$slew <= $limit} {
             continue
@@ -237,6 +240,9 @@ if {$::env(FLAT_ECO_ROLE) eq "skew"} {
 } elseif {$::env(FLAT_ECO_ROLE) eq "check_clock_slew"} {
     set over 0
     foreach pin [all_registers -clock_pins] {
+        if {[string first / [join [lrange [split [get_full_name $pin] /] 0 end-1] /]] >= 0} {
+            continue
+        }
         set slew [get_property $pin slew_max]
         if {$slew > $::env(FLAT_ECO_CLOCK_SLEW)} {
             incr over
