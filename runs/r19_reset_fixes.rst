@@ -188,12 +188,30 @@ Release runs
 * ``make signoff`` at 084bd31 in the same folder, from 03:38. Every step
   before ``cluster-cts`` is skipped by its stamp, since none of its inputs
   differ between the two commits (the flat ECO's scripts key only their own
-  step). This run had not finished when this record was written; its result
-  is not part of this record.
+  step). Its steps up to ``cluster-skew-eco`` have the same inputs at
+  4c75347, which changes the flat ECO once more (below). The run had not
+  reached ``cluster-flat-eco`` when this record was written, and no release
+  result is part of this record.
 
-Not run or not checked here: the new flat ECO rounds on a full build with
-sign-off after them (the TT round was run on the scratch database, see
-below), CI on a clean clone of these commits (its function and flow steps
-were run one by one: the cluster's lock, design, bench, coverage and
-mutants, ``--early`` on the cluster's synthesized netlist, and the slice's
-sign-off).
+The first TT round, on the scratch database, also listed the slices' macro
+clock pins (80 to 133 ps at TT on the FIFO and descriptor macros), which the
+slice's sign-off judges; the last TT session would have failed the stage on
+them. From 4c75347 both TT rounds judge the spine's register clock pins
+only.
+
+The flat ECO of 4c75347 on the scratch database (restored to its state
+after ``cluster-skew-eco``)::
+
+    FLAT_ECO clock slew u_reset_flag.u_ack_sync.first_stage$_DFF_P_/CLK 0.0700 driven by leaf_delay_2_69710298
+    FLAT_ECO clock slew pins over: 1, 1 drivers to SLVT
+    FLAT_ECO skew round: 16 endpoints under 0.0020, 4 clock buffers slower
+    FLAT_ECO skew round: 4 endpoints under 0.0020, 3 clock buffers slower
+    flat_eco: 13 swaps; flat hold at FF +2.5 ps, setup at SS +3.8 ps, 0 clock pins over 60 ps at TT
+
+It took about 30 minutes (nine sta sessions) beside other runs. Sign-off was
+not run on its result, so port skew, the slews and sign-off's own slacks
+after these swaps are not yet known.
+
+CI (``.ci/run`` with an empty HOME, clone of 6b72586): 8 passed, 0 failed,
+17 min 16 s. The later commits change only the flat ECO, which CI does not
+run.
