@@ -1,21 +1,21 @@
 name,figure,value
 cluster,bench_bist_cycles,1379
-cluster,bench_cycles,338
+cluster,bench_cycles,337
 cluster,bench_lanes_per_cycle,16
 cluster,bench_quad_latency_cycles,21
-cluster,cell_area_um2,5324.65
+cluster,cell_area_um2,5409.37
 cluster,core_area_um2,90631.9
 cluster,die_area_um2,91952.6
-cluster,excepted_endpoints,3582
+cluster,excepted_endpoints,3594
 cluster,exceptions,14
-cluster,hold_slack_ns,0.003796
+cluster,hold_slack_ns,0.003471
 cluster,max_delays_ns,4.8928
 cluster,period_ns,0.8928
-cluster,power_mw,167.262
-cluster,setup_slack_ns,0.006324
-cluster,synth_cells,22188
-cluster,timed_endpoints,52063
-cluster,wire_length_um,454104
+cluster,power_mw,167.031
+cluster,setup_slack_ns,0.002103
+cluster,synth_cells,22201
+cluster,timed_endpoints,52087
+cluster,wire_length_um,460068
 slice,bench_bist_cycles,1379
 slice,bench_cycles,338
 slice,bench_lanes_per_cycle,16
