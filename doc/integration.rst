@@ -110,8 +110,8 @@ databases. A kept copy of a record can be given instead
 
 The run column gives the build that the views were last written from.
 Release 1.1's views came from runs/r15, the cluster's from its ECO database.
-From release 1.2 on both levels are rebuilt, and the views come from the
-rebuilt cluster (runs/r18, the release run of release 1.2).
+From release 1.2 on both levels are rebuilt. The views of release 1.3 come
+from its release run (runs/r19), which laid the cluster out again.
 
 .. list-table::
    :header-rows: 1
@@ -123,57 +123,57 @@ rebuilt cluster (runs/r18, the release run of release 1.2).
    * - slice abstract, reserved M6 tracks open
      - ``tfe_slice.lef``
      - ``make -C flow slice-views``, then ``make handoff``
-     - r18
+     - r19
    * - slice layout
      - ``tfe_slice.gds``
      - ``make -C flow slice-gds slice-views``
-     - r18
+     - r19
    * - slice timing, ``func`` and ``shift``, SS, TT and FF, late and early
      - ``tfe_slice_slow.lib``, ``_slow_min.lib``, ...,
        ``tfe_slice_shift_fast_min.lib``
      - ``make -C flow slice-views``
-     - r18
+     - r19
    * - slice netlist
      - ``tfe_slice.v``
      - ``make -C flow slice-final``
-     - r18
+     - r19
    * - slice parasitics, each corner
      - ``tfe_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make -C flow slice-views``
-     - r18
+     - r19
    * - slice constraints
      - ``tfe_slice_MODE_CORNER.sdc``
      - ``make handoff``
-     - r18
+     - r19
    * - cluster abstract, reserved M6 tracks open
      - ``tfe_cluster.lef``
      - ``make handoff``
-     - r18
+     - r19
    * - cluster layout
      - ``tfe_cluster.gds``
      - ``make -C flow cluster-gds``
-     - r18
+     - r19
    * - cluster netlist
      - ``tfe_cluster.v``
      - ``make -C flow cluster-final``
-     - r18
+     - r19
    * - cluster timing, ``func`` and ``shift``, SS, TT and FF, late and early
      - ``tfe_cluster_slow.lib``, ``_slow_min.lib``, ...,
        ``tfe_cluster_shift_fast_min.lib``
      - ``make handoff``
-     - r18
+     - r19
    * - cluster parasitics, each corner
      - ``tfe_cluster_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``make handoff``
-     - r18
+     - r19
    * - cluster constraints
      - ``tfe_cluster_MODE_CORNER.sdc``
      - ``make handoff``
-     - r18
+     - r19
    * - scan and BIST description
      - ``tfe_test.json``
      - ``make handoff``
-     - r18
+     - r19
 
 Corners ``slow``, ``typical`` and ``fast`` are the kit's SS, TT and FF
 libraries. The kit has one set of extraction rules, so the three SPEF files of
@@ -234,7 +234,7 @@ on an opened abstract that leaves three drawn shapes uncovered.
 constraints and with the hand-off SDC in every mode and corner, and fails if
 the worst setup or hold slack differs by more than 0.1 ps. It then runs
 ``scripts/checks/scan_shift.py`` on both netlists against ``tfe_test.json``.
-On the views of runs/r18 (``make handoff-check`` in its release run):
+On the views of runs/r19 (``make handoff-check`` in its release run):
 
 .. list-table::
    :header-rows: 1

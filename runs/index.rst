@@ -317,3 +317,23 @@ One row per run that decided something. Slack is at SS in ps against the
      - 0
      - 5,409
      - ``r19_reset_fixes.rst``
+   * - r19
+     - slice
+     - make signoff from an empty build folder at 3cfc9e3, alone on the machine until 13:08: SIGNOFF PASS, 29 checks, with release 1.2's layout and figures (release 1.3)
+     - +8.24
+     - 0
+     - +2.53
+     - 0
+     - 0
+     - 6,604
+     - ``r19_reset_fixes.rst``
+   * - r19
+     - cluster
+     - the same run: every step passed but sign-off's record (excepted endpoints 3,594 against 3,582); record renewed by ``--record`` on the build and sign-off run again at 47319ec: SIGNOFF PASS (30 with the record), 1,332 hold buffers, flat timing of every flop, own, chip-wire and hand-off checks PASS (release 1.3)
+     - +2.10
+     - 0
+     - +3.47; +2.5 flat
+     - 0
+     - 0
+     - 5,409
+     - ``r19_reset_fixes.rst``
