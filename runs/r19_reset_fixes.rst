@@ -189,8 +189,8 @@ Release runs
   before ``cluster-cts`` is skipped by its stamp, since none of its inputs
   differ between the two commits (the flat ECO's scripts key only their own
   step). Its steps up to ``cluster-skew-eco`` have the same inputs at
-  4c75347, which changes the flat ECO once more (below). The run ended with
-  its session during ``cluster-route``, and gave no release result.
+  4c75347, which changes the flat ECO once more (below). The run was stopped
+  with its machine during ``cluster-route``, and gave no release result.
 
 The first TT round, on the scratch database, also listed the slices' macro
 clock pins (80 to 133 ps at TT on the FIFO and descriptor macros), which the
